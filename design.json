@@ -1,0 +1,44 @@
+{
+  "top": "kulan_ddrc",
+  "files": [
+    "rtl/sram_2p_256x32.v",
+    "rtl/clock_gate.v",
+    "rtl/sync_bit.v",
+    "rtl/sync_gray.v",
+    "rtl/reset_sync.v",
+    "rtl/register_port.v",
+    "rtl/port_core.v",
+    "rtl/queue_manager.v",
+    "rtl/line_store.v",
+    "rtl/rank_engine.v",
+    "rtl/rank_scheduler.v",
+    "rtl/ddr_command.v",
+    "rtl/ddr_lane.v",
+    "rtl/read_control.v",
+    "rtl/ecc_encode.v",
+    "rtl/ecc_decode.v",
+    "rtl/kulan_ddrc.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.2727, "target_ns": 7.2727},
+    {"port": "clk_reg", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "kulan_ddrc_tb",
+    "files": ["tb/kulan_ddrc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/reference_model.sv",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_max_burst_interval_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

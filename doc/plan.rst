@@ -1,0 +1,423 @@
+kulan_ddrc specification
+========================
+
+kulan_ddrc is the memory controller of a quad-core flight-control processor.
+Four cores send 32-byte line requests. The controller queues them per core,
+rank and direction in SRAM, picks one burst at a time with a round robin over
+ranks and then cores, and runs close-page bursts on a x40 DLL-less low-power
+DDR SDRAM with four ranks. Every beat carries a SEC-DED check byte on a fifth
+lane. The block is one flat partition in IHP SG13G2 at 137.5 MHz, with eight
+two-port 256x32 SRAMs. What is seen at the ports and registers is given in
+the interface description (doc/interface.rst). This page explains how the
+block works inside and derives its sizes, budgets and floorplan.
+
+Clock arithmetic
+----------------
+
+``clk_core`` runs at 137.5 MHz, a period of 7.2727 ns. The DRAM clock ``ck_out``
+is divided by four, so one tCK is 29.091 ns and a beat of data lasts two core
+cycles. A BL8 burst moves 32 bytes in 4 tCK, or 16 core cycles.
+
+We space consecutive bursts on the bus by exactly 5 tCK (20 core cycles)
+whatever their ranks and directions. That meets the throughput target of one
+burst every 20 core cycles and leaves one idle tCK between bursts for a rank
+switch or a read-write turnaround. A single spacing also means that every
+read has its own preamble tCK, and that every rank becomes eligible for the
+same decision, so the rank that used the bus last gets no head start.
+
+At this tCK the DRAM core timings of a typical low-power part are one to three
+clocks. The reset values are CL 3, tRCD 1, tRP 1, tRAS 2, tRC 2, tWR 1, tWTR 1,
+tMRD 2, tRFC 3 and tREFI 268 (7.8 us).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - function
+   * - ``port_core``
+     - 4
+     - pin registers, a skid buffer of two requests, address decode, write-data
+       slot tags, a three-word read output queue
+   * - ``queue_manager``
+     - 1
+     - 32 queues in the four queue SRAMs, per-rank enqueue arbiters, order
+       tags, the look-ahead windows and the 16 candidates
+   * - ``line_store``
+     - 1
+     - write lines and read lines in the four data SRAMs, merged write-data
+       stream, slot allocation, read return with bypass
+   * - ``rank_engine``
+     - 4
+     - bank timers, refresh, tWTR, bank reservation
+   * - ``rank_scheduler``
+     - 1
+     - the one-cycle issue decision and the refresh grant
+   * - ``ddr_command``
+     - 1
+     - tCK phase, ``ck_out``, command register, init sequence, burst timeline
+   * - ``ddr_lane``
+     - 5
+     - write launch, read gate, strobe capture, four-entry strobe-to-core FIFO
+   * - ``read_control``
+     - 1
+     - gate timing, beat-pair assembly over the five lanes, time-up and
+       realignment
+   * - ``ecc_encode``, ``ecc_decode``
+     - 1 each
+     - SEC-DED (40,32) per beat
+   * - ``register_port``
+     - 1
+     - request/acknowledge port on ``clk_reg``, its crossing, the register file
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``sram_2p_256x32``, ``clock_gate``, ``sync_bit``, ``sync_gray`` and
+``reset_sync``.
+
+Memories
+--------
+
+All eight SRAMs are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um).
+Each has two read-write ports with a one-cycle access, about 5.3 ns from clock
+to output at the slow corner. That leaves about 1.3 ns of the cycle, so every
+read port feeds a register placed beside the pins and nothing else. The
+macro has no conflict handling: a word written on an edge can be read on the
+next edge at the earliest.
+
+====== ===================== ============================== ===========================
+SRAM   use                   address                        word
+====== ===================== ============================== ===========================
+Q0-Q3  queue of rank r       {core, direction, index[4:0]}  one request
+WL0-1  write lines           {core, rank, slot, word}       low and high 32 bits
+RL0-1  read lines            {core, rank, slot, word}       low and high 32 bits
+====== ===================== ============================== ===========================
+
+A queue entry packs row[12:0], bank[1:0], column[5:0], ID[3:0], the 6-bit
+order tag and a parity bit. A parity mismatch on refill sets the sticky
+STATUS bit 2. Port A of a queue SRAM enqueues, port B refills the head
+entries. Port A of WL0/WL1 takes the merged write data, port B reads lines out
+for bursts. Port A of RL0/RL1 takes corrected read words, port B reads them
+out for the ports.
+
+Ports and queues
+----------------
+
+A port registers its inputs at the pins, so ``req_ready`` and ``wr_ready``
+come from flops and the skid buffer of two requests absorbs the cycle of
+delay. The port decodes the address into rank, bank, column and row, and
+hands the request to the enqueue arbiter of its rank, which writes one entry
+per cycle into that rank's queue SRAM with a round robin over cores.
+
+For each core, rank and direction, the queue manager keeps a 6-bit count of
+accepted requests and a 6-bit count of issued ones. An accepted request gets
+as its order tag the accepted count of the opposite direction. It may issue
+only when the issued count of the opposite direction equals its tag, that
+is, once every older request of the other direction has issued. We compare
+for equality because the issued count cannot pass the tag while the entry
+waits. With 32 entries in SRAM, two in the window and two in the skid buffer,
+at most 36 requests of one direction are outstanding, well inside the 64 that
+the tag can count. A wrapping less-than compare would fail here (DR-4): after
+35 writes and a read of the last line, (2 - 35) mod 64 = 31 would let the read
+pass 33 older writes.
+
+The first ``LOOKAHEAD`` entries of each queue are held in flops and form its
+look-ahead window. The window is refilled in order from SRAM, one read per
+rank per cycle, and it compacts when an entry leaves from its middle. A queue
+offers the oldest entry of its window whose bank is ready and whose tag equals
+the head's, and never one that would pass an older entry to the same bank.
+So a request to a busy bank does not hold up a later one to another bank, and
+two requests to one line keep their order. With ``LOOKAHEAD`` of 1 every queue
+is strictly first in, first out.
+
+The window matters when few ranks carry the traffic. Bursts to one bank need
+6 tCK between reads and 8 tCK after a write (derived below), against the 5 tCK
+spacing of the bus. A core that streams to one rank and alternates two banks
+therefore keeps the bus busy only with a window of two or more.
+
+Write data and line slots
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each core has four write-line slots per rank. A write's slot is its queue
+index modulo four, which the port knows by counting that core's writes to
+each rank, because the enqueue arbiter keeps one core's requests in order.
+The port accepts the four data words of a write once that slot has been read
+out by the burst of the write four places earlier. The four ports' words are
+merged into one 64-bit stream into WL0/WL1, since the SRAM takes one word per
+cycle anyway. A write becomes eligible when its fourth word is in its slot.
+
+A read takes a free read-line slot of its core and rank when it issues, and is
+eligible only while one is free. The slot is released when its line has left
+for the port. So a core that stops taking read data fills its own sixteen
+slots and then holds up only its own reads.
+
+Issue pipeline
+--------------
+
+Eligibility
+~~~~~~~~~~~
+
+Every cycle the queue manager registers, for each of the 16 (rank, core)
+pairs, an eligibility bit and a candidate. The candidate comes from whichever
+of the pair's two queues is order-ready (at most one is), by the window rule
+above. The bit includes the line readiness (write data complete, or a free
+read slot), the bank readiness and reservation from the rank engine, and the
+rank's own state (no refresh pending, tWTR met for a read). Timers change only
+on tCK boundaries, so the bit registered in phase 3 is still true for the
+decision in the next phase 0.
+
+Decision
+~~~~~~~~
+
+The decision cycle is phase 0 of the tCK before the burst's first command
+slot. If init is done, 5 tCK have passed since the last burst decision and a
+bit is set, the scheduler picks the first rank with a set bit after the rank
+it granted last, and within that rank the first core after the core it
+granted last there. It registers a one-hot grant and the winning candidate.
+The rank engines, queue manager, line store and command block act on the
+registered grant in phase 1. Nothing else depends on the decision for at
+least 5 tCK, so the grant has four cycles to reach the queue SRAMs and rank
+engines, which are placed around the scheduler in the central band.
+
+If no burst is granted, the scheduler can grant a refresh to a rank whose
+engine requests one, provided the bus tCK of this decision holds no command of
+the burst in flight.
+
+Command placement
+~~~~~~~~~~~~~~~~~
+
+A burst decided for bus tCK D owns tCKs D to D+3 for commands and D+4 to D+7
+for data. With CL 3 and tRCD 1:
+
+====== ========== ================ =============== ==============
+tCK    D          D+1              D+2             D+3
+====== ========== ================ =============== ==============
+read   ACTIVATE   READ with AP     free            free (preamble)
+write  free       free             ACTIVATE        WRITE with AP
+====== ========== ================ =============== ==============
+
+In general the read's READ is in D+4-CL and its ACTIVATE tRCD earlier, and
+the write's WRITE is in D+3 (write latency 1) and its ACTIVATE tRCD earlier.
+Refresh uses the free slots, at least two in every 5 tCK.
+
+Bank timers
+~~~~~~~~~~~
+
+Each rank engine keeps, per bank, the number of tCK until an ACTIVATE is
+allowed. A read's auto-precharge starts BL/2 = 4 tCK after the READ, or at
+tRAS after the ACTIVATE if later, so the next ACTIVATE of the bank comes at
+max(tRC, tRCD + 4 + tRP, tRAS + tRP) after this one, which is 6 tCK at reset
+values. A write's auto-precharge starts tWR after its last beat, so the next
+ACTIVATE comes at max(tRC, tRCD + 1 + 4 + tWR + tRP, tRAS + tRP), which is 8
+tCK. Because the ACTIVATE sits at a different offset from D for reads and
+writes, the engine offers a bank separately for a read and for a write
+decision. A REFRESH needs every bank idle, then holds the rank for tRFC.
+
+Within a rank, a READ must come tWTR after the last write beat. With the 5 tCK
+spacing this matters only for a write followed directly by a read of the same
+rank, which must wait until D' >= D + 4 + CL + tWTR (8 tCK at reset values).
+A read followed by a write of the same rank needs WRITE >= READ + CL + 4, which
+the spacing always gives.
+
+Bank reservation
+~~~~~~~~~~~~~~~~
+
+A round robin over eligible bits alone can starve a core. Take only rank 0
+loaded with reads: cores 0 and 3 want bank 0, core 1 bank 1 and core 2 bank 2.
+If core 3 issues to bank 0 at tCK 0, bank 0 is busy at core 0's turn, core 1
+and core 2 follow, and core 3 takes bank 0 again at its turn, for ever. So
+when a rank grants core k, every other core of that rank whose order-ready
+head request is ready in all but its bank reserves that bank, if no core holds
+it. Requests of other cores to a reserved bank are not eligible, and the
+reservation ends when its core issues to that bank. Such a head stays ready
+until it issues (its tag and line readiness cannot be taken away by another
+core), so the reservation cannot block a bank for a core that is stalled.
+
+Refresh and init
+----------------
+
+Nothing is issued, refresh included, before ``init_done``. The init sequence
+runs in the command block (see the interface description) and uses all ranks
+at once. When it ends, rank r's refresh counter starts at (r + 1) x tREFI / 4,
+so the four ranks refresh at evenly spread times. A rank with refresh due
+offers no new burst, waits for its banks to go idle, and requests the next
+free command slot. Its REFRESH comes at most about 10 tCK after it was due,
+against the 16 tCK that the interface allows.
+
+The core reset stops ``ck_out`` and lowers CKE, so the DRAM must be initialized
+again after it. Timing parameters and gate offsets can be written only while
+``init_done`` is low, so no burst ever sees a parameter change in flight.
+
+Write path
+----------
+
+Call P the core cycle in which beat 0 of a write reaches ``dq_out``. P is phase
+3 of tCK D+3. The command block starts the line-store readout six cycles
+before that:
+
+========= =====================================================================
+cycle     step
+========= =====================================================================
+P-6       readout of word 0 from WL0/WL1 starts (address register)
+P-5       SRAM access
+P-4       capture register beside the SRAM pins
+P-3       pipeline stage toward the south band
+P-2       ECC encode register; lane write start
+P-1       lane beat-pair register
+P to P+15 beats 0 to 7, two cycles each; words 1 to 3 follow four cycles apart
+========= =====================================================================
+
+``dqs_out`` rises at P+1, together with ``ck_out``, and toggles every two cycles,
+so each strobe edge falls in the middle of its beat. ``dqs_oe`` covers P-1 to
+P+16 (half a tCK of preamble and postamble) and ``dq_oe`` covers P to P+15. DM
+is low only on burst beats. The slot is freed after word 3 has been read.
+
+Read path
+---------
+
+Read gate
+~~~~~~~~~
+
+The strobe is undriven between bursts, so each lane gates it with a clock
+gate. The gate opens GATE_OFFSET core cycles into tCK D+3, in the middle of
+the one-tCK preamble, and closes itself on the fourth falling edge, counted in
+the strobe domain. The core also drops the gate 18 cycles after it opened. In
+normal operation that is two cycles after the fourth falling edge, and its
+only purpose is to bound a burst with a missing edge. While the core holds the
+gate closed, the lane's edge count is cleared, so every burst starts from
+zero whatever the last one did.
+
+With the gate opening in the middle of the preamble and a granularity of one
+core cycle, the strobe may arrive up to about 9 ns early or late. Within a
+rank the strobe timing is fixed, and across ranks it differs by about 3 ns,
+so the four offsets may differ by at most one cycle. Otherwise the early close
+of one burst could fall after the open of the next, 20 cycles later.
+
+Capture and FIFO
+~~~~~~~~~~~~~~~~
+
+Each lane captures the rising-edge beat on the gated strobe and the
+falling-edge beat on a local inverted copy of it, since IHP has no
+falling-edge flip-flop. On each falling edge the lane writes the beat pair
+into a four-entry FIFO. The Gray write pointer crosses to ``clk_core`` through
+``sync_gray``. ``read_control`` takes one beat pair from each lane when all five
+hold an entry of the current burst, and assembles a 64-bit word with its 16
+check bits.
+
+Time-up
+~~~~~~~
+
+22 cycles after a gate opened, ``read_control`` checks that every lane has
+delivered exactly four entries for that burst. If not, it empties all five
+FIFOs by setting each read pointer to the synchronized write pointer,
+supplies the missing words as zeros with ``rd_error``, and counts a strobe
+error. The next burst's gate cannot open before 20 cycles after the previous
+one and its first FIFO write comes 4 cycles after that, so the check never
+sees the next burst's entries. One bad strobe therefore costs exactly one
+line (DR-1).
+
+Read return budget
+~~~~~~~~~~~~~~~~~~
+
+The limit is 11 core cycles from the strobe edge that captures a burst's last
+beat to that burst's last word on its port, with the port ready.
+
+======================================================== ===========
+step                                                     core cycles
+======================================================== ===========
+FIFO write on the strobe edge, Gray pointer through two
+synchronizer stages                                      3
+FIFO read into the beat register                         1
+SEC-DED decode and correction                            1
+beat pair written to the read-line SRAM                  1
+read of that word on the next edge                       1
+capture beside the SRAM pins                             1
+pipeline stage toward the north edge                     1
+port output register                                     1
+total through the SRAM                                   10
+======================================================== ===========
+
+The SRAM path leaves no room for another stage, so a line whose core has
+nothing older in the read-line SRAM or on its way, with the port's output
+queue and register empty, goes around the SRAM, which takes 8 cycles. A line
+that finds older words of its core waiting goes through the SRAM, because the
+bypass would otherwise deliver it ahead of them. Every port has a three-word
+output queue, and the read-line SRAM is read for a core only when that core's
+queue has room (tracked with credits), so a port that stops taking data holds
+up only its own lines (DR-5).
+
+ECC
+---
+
+The code is (40,32) with eight check bits: the data columns are the first 32
+eight-bit values of weight three, and the check columns have weight one. Every
+column is odd, so a double error gives an even, non-zero syndrome and is never
+mistaken for a single one. The encoder and decoder each take one cycle. A
+single-bit error is corrected and counted. A double error is counted, flagged
+on its word and on the line's last word, and its line address is kept.
+
+Register port
+-------------
+
+The requester side runs on ``clk_reg``. A request is held in a flop that
+crosses to ``clk_core`` through a two-stage ``sync_bit``. The address, data and
+direction are held steady while it is pending, so they cross as qualified
+data without a synchronizer of their own. The core performs the access, holds
+the read data and raises an acknowledge that crosses back the same way. The
+requester side raises ``reg_ack`` when it sees it. Both handshakes are
+four-phase, so each side returns to idle on its own, and either reset alone
+leaves the other side consistent.
+
+Resets by domain
+----------------
+
+================== ===============================================================
+reset              effect
+================== ===============================================================
+``rst_core_n``     clears the core domain and, through the synchronized core reset, the
+                   five strobe domains, whose clocks are idle while it changes. Queues,
+                   lines and the DRAM's init state are lost, registers return to their
+                   reset values. Ports and the register port do not accept or
+                   acknowledge while it is asserted.
+``rst_reg_n``      clears only the requester side of the register port; an access in
+                   progress is abandoned. The core side completes its half of the
+                   handshake and returns to idle.
+================== ===============================================================
+
+Both are asserted asynchronously and released through ``reset_sync``, which
+``scan_mode`` bypasses.
+
+Modes
+-----
+
+``func`` is normal operation. In ``shift``, ``scan_mode`` and ``scan_enable`` are
+high, every flip-flop is on one of 14 chains, and each domain shifts on its
+own clock port at 25 MHz: chains 0 to 7 on ``clk_core``, 8 on ``clk_reg`` and 9
+to 13 on the strobes of lanes 0 to 4. No chain mixes domains. In a lane's
+chain the flops on the inverted strobe come first, so they shift on the
+falling edge ahead of the rising-edge flops. The read gates take ``scan_mode``
+as their test enable, and ``scan_mode`` holds ``dq_oe`` and ``dqs_oe`` low (DR-6).
+
+Port timing
+-----------
+
+=================== ===================================================================
+interface           budget
+=================== ===================================================================
+requestor ports     input and output delay 3.3 ns against ``clk_core``
+register port       20 ns against ``clk_reg``
+command, address    valid 10 ns before and after each ``ck_out`` rising edge. The register
+                    updates two core cycles before the edge, which leaves 14.5 ns on each
+                    side, so 4.5 ns of margin on each side for the skew between the
+                    command flops and the ``ck_out`` flop.
+write lanes         DQ, DM and the enables within 0.4 ns of the lane's strobe with the
+                    designed one-cycle offset removed, at every corner
+read lanes          DQ valid 2.2 ns on each side of the strobe edge at the pins
+=================== ===================================================================
+
+The command and write-lane outputs are compared against the forwarded clocks
+at their pins, so the skew between a lane's data flops and its strobe flop is
+what counts. Both sit in the south band under their pins and are fed by the
+same branch of the clock tree.
