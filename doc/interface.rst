@@ -252,7 +252,7 @@ tRP            end of auto-precharge to the next ACTIVATE or REFRESH of the rank
 tWR            last write beat to the start of auto-precharge
 tWTR           last write beat of a rank to a READ of the same rank
 tRFC           REFRESH to the next command of that rank
-refresh        every rank gets a REFRESH at most tREFI + 16 tCK after its last one
+refresh        every rank gets REFRESH as stated under Init sequence
 bus            no two bursts' data tCKs overlap, with a free tCK between them
 bank state     ACTIVATE only to an idle bank, READ/WRITE only to an active one,
                REFRESH only with all banks of the rank idle
@@ -308,20 +308,27 @@ at the ``dqs_in`` pin, the first rising edge arrives 29.1 + 12 = 41.1 ns after
 the rising edge that starts tCK D+3, so an offset of 4 (29.1 ns) opens the gate
 12 ns before it.
 
-A lane that has not delivered exactly four beat pairs 22 core cycles after its
-gate opened (a missing or an extra strobe edge) is realigned: its FIFO is
-emptied, the missing words of the line are returned as zeros, and the line is
-returned with ``rd_error`` on its last word. The next read is not affected.
+A lane that has not delivered four beat pairs 22 core cycles after its gate
+opened (a missing strobe edge) is realigned: the FIFOs of all lanes are
+emptied, the missing words of the line are returned as zeros with
+``rd_error``, the line is returned with ``rd_error`` on its last word, and
+STROBE_ERRORS counts it. The next read is not affected. A lane never delivers
+more than four beat pairs, since its gate closes on the fourth falling edge.
+An extra strobe edge after the burst is therefore ignored. An extra edge in
+the preamble after the gate has opened shifts that lane's bytes by one beat
+pair. This is not detected as a strobe error, and ECC reports it as an error
+in most but not all cases.
 
 Errors
 ------
 
 Each 32-bit beat carries an 8-bit SEC-DED check byte on lane 4, from a Hsiao
-code with odd-weight columns. Take the 8-bit values with exactly three bits
-set in increasing order (0x07, 0x0B, 0x0D, 0x0E, 0x13, and so on). Data bit j
-of the beat has the j-th of these as its column, for j = 0 to 31, and check
+code with odd-weight columns. Data bit j of the beat (j = 0 to 31) has as its
+column the byte B rotated left by j mod 8 places, where B is 0x07 for bits 0
+to 7, 0x0B for bits 8 to 15, 0x13 for bits 16 to 23 and 0x25 for bits 24 to 31.
+So bit 0 has 0x07, bit 1 has 0x0E, bit 7 has 0x83 and bit 8 has 0x0B. Check
 bit i has the column with only bit i set. Check bit i is the XOR of the data
-bits whose column has bit i set.
+bits whose column has bit i set, and each check bit covers twelve data bits.
 
 On a read the syndrome is the received check byte XOR the check byte computed
 from the received data. A zero syndrome is a clean beat. A syndrome equal to a
@@ -356,7 +363,7 @@ number       name     access     fields
 0x01         STATUS   R          [0] init_done, [1] init_busy, [2] queue parity error (sticky)
 0x02         TIMING0  RW-I       see below
 0x03         TIMING1  RW-I       [15:0] tREFI, [31:16] INIT_WAIT
-0x04         GATE     RW-I       [4r+3:4r] GATE_OFFSET of rank r
+0x04         GATE     RW-I       [4r+3:4r] GATE_OFFSET of rank r, 1 to 15
 0x05         EMRS     RW-I       [12:0] extended mode register value
 0x08         ECC_CORRECTED    R  [15:0] count of corrected beats, saturating
 0x09         ECC_UNCORRECTED  R  [15:0] count of uncorrectable beats, saturating
@@ -384,25 +391,30 @@ tRC       [18:15] 2       1 to 15
 tRFC      [22:19] 3       1 to 15
 ========= ======= ======= ======= ========
 
-Other reset values: tREFI 268, INIT_WAIT 6875 (200 us), GATE_OFFSET 4 for every
+tREFI must be at least 24. Other reset values: tREFI 268, INIT_WAIT 6875 (200 us), GATE_OFFSET 4 for every
 rank, EMRS 0. Values outside a range give undefined DRAM timing.
 
 Init sequence
 -------------
 
 Writing INIT_START while init_busy and init_done are both 0 starts the
-sequence: ``ddr_cke`` rises for all ranks in the next tCK, then the controller
-waits INIT_WAIT tCK with NOPs and issues, to all ranks at once:
+sequence. ``ddr_cke`` rises for all ranks in some bus tCK K, and the following
+commands go to all ranks at once, with exactly the stated number of NOP tCKs
+between two steps.
 
-#. PRECHARGE all banks, then tRP tCK of NOPs;
-#. REFRESH, then tRFC tCK;
-#. REFRESH, then tRFC tCK;
-#. MRS with BA = 00 and A = {6'b0, CL, 1'b0, 3'b011} (BL8, sequential), then tMRD tCK;
-#. MRS with BA = 10 and A = EMRS, then tMRD tCK.
+#. INIT_WAIT NOPs, then PRECHARGE all banks in tCK K + INIT_WAIT + 1;
+#. tRP NOPs, then REFRESH;
+#. tRFC NOPs, then REFRESH;
+#. tRFC NOPs, then MRS with BA = 00 and A = {6'b0, CL, 1'b0, 3'b011} (BL8,
+   sequential);
+#. tMRD NOPs, then MRS with BA = 10 and A = EMRS;
+#. at least tMRD + 1 NOPs before the first burst command.
 
-init_done is then set, staggered refresh starts (rank r's first REFRESH is
-due (r + 1) x tREFI / 4 tCK later), and queued requests are issued. INIT_START
-has no effect once init_done is set. Only ``rst_core_n`` clears init_done.
+init_done is then set, staggered refresh starts and queued requests are
+issued. Rank r's first REFRESH comes at most (r + 1) x tREFI / 4 + 16 tCK after
+init_done is set, and every later one at most tREFI + 16 tCK after the
+previous REFRESH of that rank. INIT_START has no effect once init_done is
+set. Only ``rst_core_n`` clears init_done.
 
 Resets
 ------

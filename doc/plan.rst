@@ -310,7 +310,12 @@ Time-up
 ~~~~~~~
 
 22 cycles after a gate opened, ``read_control`` checks that every lane has
-delivered exactly four entries for that burst. If not, it empties all five
+delivered exactly four entries for that burst. A lane cannot deliver more,
+because its gate closes on the fourth falling edge. So an extra edge after the
+burst is ignored, while an extra edge in the preamble after the gate opened
+shifts that lane's bytes by one beat pair with the count still at four. That
+case is not detected by the lane and is left to ECC, which catches most but
+not every such shift. If not, it empties all five
 FIFOs by setting each read pointer to the synchronized write pointer,
 supplies the missing words as zeros with ``rd_error``, and counts a strobe
 error. The next burst's gate cannot open before 20 cycles after the previous
@@ -351,10 +356,13 @@ up only its own lines (DR-5).
 ECC
 ---
 
-The code is (40,32) with eight check bits: the data columns are the first 32
-eight-bit values of weight three, and the check columns have weight one. Every
-column is odd, so a double error gives an even, non-zero syndrome and is never
-mistaken for a single one. The encoder and decoder each take one cycle. A
+The code is (40,32) with eight check bits. The data columns are the eight
+rotations of each of 0x07, 0x0B, 0x13 and 0x25, all of weight three, and the
+check columns have weight one. Every column is odd, so a double error gives an
+even, non-zero syndrome and is never mistaken for a single one. Each check bit
+covers exactly twelve data bits, so the eight XOR trees are equal and every
+bit of lane 4 carries information. (The first 32 weight-three bytes in
+numeric order would leave check bit 7 constant.) The encoder and decoder each take one cycle. A
 single-bit error is corrected and counted. A double error is counted, flagged
 on its word and on the line's last word, and its line address is kept.
 

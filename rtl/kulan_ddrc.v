@@ -291,7 +291,8 @@ module kulan_ddrc (
     wire [63:0]  candidate_id;
     wire [31:0]  candidate_slot;
     wire [31:0]  candidate_position;
-    wire [15:0]  head_blocked;
+    wire [15:0]  head_ready;
+    wire [15:0]  head_write;
     wire [31:0]  head_bank;
     wire [15:0]  bank_read_ok;
     wire [15:0]  bank_write_ok;
@@ -351,7 +352,8 @@ module kulan_ddrc (
         .candidate_id       (candidate_id),
         .candidate_slot     (candidate_slot),
         .candidate_position (candidate_position),
-        .head_blocked       (head_blocked),
+        .head_ready         (head_ready),
+        .head_write         (head_write),
         .head_bank          (head_bank),
         .parity_error       (parity_error)
     );
@@ -383,7 +385,8 @@ module kulan_ddrc (
                 .grant_bank          (grant_bank),
                 .refresh_grant_valid (refresh_grant_valid),
                 .refresh_grant_rank  (refresh_grant_rank),
-                .head_blocked        (head_blocked[4*rank +: 4]),
+                .head_ready          (head_ready[4*rank +: 4]),
+                .head_write          (head_write[4*rank +: 4]),
                 .head_bank           (head_bank[8*rank +: 8]),
                 .bank_read_ok        (bank_read_ok[4*rank +: 4]),
                 .bank_write_ok       (bank_write_ok[4*rank +: 4]),
