@@ -192,7 +192,9 @@ Scheduling is round robin over ranks, then over cores within a rank. A core
 whose oldest order-ready request finds its bank busy when another core is
 granted on that rank reserves that bank: other cores' requests to it are held
 back until that request has issued. A core therefore waits a bounded time for
-its bank.
+its bank. In the same way, a core whose oldest order-ready request is a
+read that waits only for tWTR after another core's write to that rank holds
+back further writes to the rank until its read has issued.
 
 Read return: with ``rd_ready`` high and the port idle, the last word of a line
 appears on the port at most 11 core cycles after the strobe edge that captures
@@ -226,6 +228,10 @@ MRS        all low    0       0       0      BA = 00 mode, BA = 10 extended mode
 The other address bits of READ and WRITE are 0.
 
 Every READ and WRITE has auto-precharge (A10 high).
+
+A line is eight 32-bit beats. Beat j carries bytes 4j to 4j+3 of the line,
+byte 4j on lane 0, so word k of a port transfer is beat 2k in its low half and
+beat 2k+1 in its high half.
 
 Each burst owns the four bus tCKs D to D+3 ahead of its data slot D+4 to D+7:
 

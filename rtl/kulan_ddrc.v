@@ -300,6 +300,7 @@ module kulan_ddrc (
     wire [3:0]   rank_write_ok;
     wire [15:0]  reserve_valid;
     wire [31:0]  reserve_core;
+    wire [15:0]  head_only;
     wire [63:0]  write_line_full;
     wire [15:0]  read_slot_free;
 
@@ -337,6 +338,7 @@ module kulan_ddrc (
         .rank_write_ok      (rank_write_ok),
         .reserve_valid      (reserve_valid),
         .reserve_core       (reserve_core),
+        .head_only          (head_only),
         .write_line_full    (write_line_full),
         .read_slot_free     (read_slot_free),
         .grant_valid        (grant_valid),
@@ -383,6 +385,7 @@ module kulan_ddrc (
                 .grant_core          (grant_core),
                 .grant_write         (grant_write),
                 .grant_bank          (grant_bank),
+                .grant_position      (grant_position),
                 .refresh_grant_valid (refresh_grant_valid),
                 .refresh_grant_rank  (refresh_grant_rank),
                 .head_ready          (head_ready[4*rank +: 4]),
@@ -394,7 +397,8 @@ module kulan_ddrc (
                 .rank_write_ok       (rank_write_ok[rank]),
                 .refresh_request     (refresh_request[rank]),
                 .reserve_valid       (reserve_valid[4*rank +: 4]),
-                .reserve_core        (reserve_core[8*rank +: 8])
+                .reserve_core        (reserve_core[8*rank +: 8]),
+                .head_only           (head_only[4*rank +: 4])
             );
         end
     endgenerate

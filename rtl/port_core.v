@@ -150,6 +150,20 @@ module port_core (
         .full      (pending_full)
     );
 
+    // Write count of each rank, one register per slice because the slang
+    // front end drops a part-select written at a variable index
+    genvar rank;
+    generate
+        for (rank = 0; rank < 4; rank = rank + 1) begin : g_write_count
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    write_count[2*rank +: 2] <= 2'd0;
+                else if (write_leave && (enqueue_rank == rank))
+                    write_count[2*rank +: 2] <= write_slot + 2'd1;
+            end
+        end
+    endgenerate
+
     // The slot flag is looked up one cycle ahead to keep it off the data
     // handshake path, so it is not used in the cycle after the head changes.
     // A stale 1 cannot occur: only this port's own first word clears the flag.
@@ -158,14 +172,10 @@ module port_core (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_count <= 8'd0;
             send_index <= 2'd0;
             slot_free <= 1'b0;
             head_steady <= 1'b0;
         end else begin
-            if (write_leave) begin
-                write_count[2*enqueue_rank +: 2] <= write_slot + 2'd1;
-            end
             if (word_leave) begin
                 send_index <= send_index + 2'd1;
             end

@@ -25,6 +25,7 @@ module queue_manager #(
     input  wire [3:0]   rank_write_ok,
     input  wire [15:0]  reserve_valid,
     input  wire [31:0]  reserve_core,
+    input  wire [15:0]  head_only,
     input  wire [63:0]  write_line_full,
     input  wire [15:0]  read_slot_free,
 
@@ -242,6 +243,7 @@ module queue_manager #(
                 .bank_ready          (bank_ready),
                 .line_ready          (line_ready),
                 .rank_ready          (WRITE_ID ? rank_write_ok[RANK] : rank_read_ok[RANK]),
+                .head_only           (head_only[4*RANK + CORE]),
                 .order_ready         (order_ready[queue]),
                 .candidate_valid     (queue_valid[queue]),
                 .candidate_bank      (queue_bank[2*queue +: 2]),

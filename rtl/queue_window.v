@@ -27,6 +27,7 @@ module queue_window #(
     input  wire [3:0]  bank_ready,
     input  wire [3:0]  line_ready,
     input  wire        rank_ready,
+    input  wire        head_only,
 
     output wire        order_ready,
     output wire        candidate_valid,
@@ -166,6 +167,7 @@ module queue_window #(
             eligible[k] = valids[k] & ~older_conflict & (entries[31*k +: 6] == head_tag);
             eligible[k] = eligible[k] & bank_ready[entries[31*k+16 +: 2]];
             eligible[k] = eligible[k] & ((WRITE != 0) ? line_ready[slots[2*k +: 2]] : line_ready[0]);
+            eligible[k] = eligible[k] & ((k == 0) | ~head_only);
         end
     end
 

@@ -26,6 +26,7 @@ module rank_engine #(
     input  wire [1:0]  grant_core,
     input  wire        grant_write,
     input  wire [1:0]  grant_bank,
+    input  wire [1:0]  grant_position,
     input  wire        refresh_grant_valid,
     input  wire [1:0]  refresh_grant_rank,
     input  wire [3:0]  head_ready,
@@ -37,7 +38,8 @@ module rank_engine #(
     output reg         rank_write_ok,
     output reg         refresh_request,
     output reg  [3:0]  reserve_valid,
-    output reg  [7:0]  reserve_core
+    output reg  [7:0]  reserve_core,
+    output wire [3:0]  head_only
 );
 
     // Bursts to this rank stop 8 tCK before its refresh is due. A write
@@ -186,10 +188,10 @@ module rank_engine #(
         end else begin
             for (index = 0; index < 4; index = index + 1) begin
                 bank_read_ok[index] <= (bank_busy[5*index +: 5] <= 5'd2);
-                bank_write_ok[index] <= (bank_busy[5*index +: 5] <= {2'b00, write_slack});
+                bank_write_ok[index] <= (bank_busy[5*index +: 5] <= {2'b00, write_slack}) && (!write_hold_valid || reserve_valid[index]);
             end
             rank_read_ok <= !refresh_near && (refresh_lockout <= 5'd2) && (turnaround_busy <= 4'd2);
-            rank_write_ok <= !refresh_near && (refresh_lockout <= {2'b00, write_slack}) && !write_hold_valid;
+            rank_write_ok <= !refresh_near && (refresh_lockout <= {2'b00, write_slack});
             refresh_request <= (refresh_timer == 16'd0) && (precharge_busy <= 5'd2);
         end
     end
@@ -242,10 +244,11 @@ module rank_engine #(
         end
     end
 
-    // Cores that the round robin passed over at this grant: those after the
-    // last granted core of this rank and before the granted one. Only they
-    // may claim, so the core whose turn was lost gets the bank, not the one
-    // that follows the winner.
+    // Cores whose head was passed over at this grant: those after the last
+    // granted core of this rank and before the granted one, and the granted
+    // core itself when it issues a younger entry of its window. Only they may
+    // claim, so the core whose turn was lost gets the bank, not the one that
+    // follows the winner.
     reg  [1:0] last_core;
     wire [3:0] passed_over;
 
@@ -260,10 +263,12 @@ module rank_engine #(
         for (core = 0; core < 4; core = core + 1) begin : g_passed
             localparam [1:0] CORE_ID = core;
 
+            // a core that wins twice in a row has passed over all the others
             wire [1:0] distance = CORE_ID - last_core;
-            wire [1:0] winner_distance = grant_core - last_core;
+            wire [2:0] winner_distance = (grant_core == last_core) ? 3'd4 : {1'b0, grant_core - last_core};
 
-            assign passed_over[core] = (distance != 2'd0) && (distance < winner_distance);
+            assign passed_over[core] = ((distance != 2'd0) && ({1'b0, distance} < winner_distance)) ||
+                                       ((CORE_ID == grant_core) && (grant_position != 2'd0));
         end
     endgenerate
 
@@ -279,7 +284,8 @@ module rank_engine #(
             wire [1:0] owner = reserve_core[2*bank +: 2];
 
             for (core = 0; core < 4; core = core + 1) begin : g_claim
-                assign claim[core] = bank_waiting_seen[core] && passed_over[core] && (head_bank[2*core +: 2] == BANK_ID);
+                assign claim[core] = bank_waiting_seen[core] && passed_over[core] && (head_bank[2*core +: 2] == BANK_ID) &&
+                                     !(write_hold_valid && head_write[core]);
             end
 
             always @(posedge clk or negedge rst_n) begin
@@ -299,9 +305,11 @@ module rank_engine #(
     endgenerate
 
     // Write hold. Under a stream of writes a read of the same rank never
-    // meets tWTR at its turn, so the first core whose head read waits only
-    // on tWTR when the rank grants another core stops further writes of the
-    // rank until it has issued.
+    // meets tWTR at its turn, so the first core whose head read waits on
+    // tWTR when it is passed over stops further writes of the rank until it
+    // has issued. A write that already holds its bank still goes, since the
+    // read may need that bank too, and no new write takes a bank meanwhile.
+    // The hold acts through bank_write_ok.
     wire [3:0] hold_claim = turnaround_waiting_seen & passed_over;
 
     always @(posedge clk or negedge rst_n) begin
@@ -317,5 +325,21 @@ module rank_engine #(
             write_hold_valid <= 1'b0;
         end
     end
+
+    // A core that holds a bank or the write hold offers only its head, so its
+    // younger reads cannot use up the read slots that the head needs
+    generate
+        for (core = 0; core < 4; core = core + 1) begin : g_head_only
+            localparam [1:0] CORE_ID = core;
+
+            wire [3:0] owns_bank;
+
+            for (bank = 0; bank < 4; bank = bank + 1) begin : g_owns
+                assign owns_bank[bank] = reserve_valid[bank] && (reserve_core[2*bank +: 2] == CORE_ID);
+            end
+
+            assign head_only[core] = (|owns_bank) || (write_hold_valid && (write_hold_core == CORE_ID));
+        end
+    endgenerate
 
 endmodule

@@ -125,7 +125,6 @@ module rank_scheduler (
             grant_id <= 4'd0;
             grant_slot <= 2'd0;
             grant_position <= 2'd0;
-            core_pointer <= 8'd0;
         end else begin
             grant_valid <= burst_decision;
             if (burst_decision) begin
@@ -138,10 +137,23 @@ module rank_scheduler (
                 grant_id <= chosen[7:4];
                 grant_slot <= chosen[3:2];
                 grant_position <= chosen[1:0];
-                core_pointer[2*rank_choice +: 2] <= core_choices[2*rank_choice +: 2];
             end
         end
     end
+
+    // Core pointer of each rank. Each slice has its own register with a fixed
+    // index, because the slang front end drops a part-select written at a
+    // variable index.
+    generate
+        for (rank = 0; rank < 4; rank = rank + 1) begin : g_pointer
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    core_pointer[2*rank +: 2] <= 2'd0;
+                else if (burst_decision && (rank_choice == rank))
+                    core_pointer[2*rank +: 2] <= core_choices[2*rank +: 2];
+            end
+        end
+    endgenerate
 
     // tCK since the last burst decision, which is also the offset from that
     // burst's D to the bus tCK of the current decision

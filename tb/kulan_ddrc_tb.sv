@@ -271,6 +271,10 @@ module kulan_ddrc_tb;
 
   // Resets
   task automatic power_on(bit requests_at_release = 1'b0);
+    // Both resets stay released for six clk_reg cycles before they are asserted. Random-start and
+    // gate-level runs begin with random flops, and an asynchronous reset acts only on its falling
+    // edge, so the reset nets must settle high first to reach the idle strobe domains too.
+    repeat (6) @(posedge clk_reg);
     #(1.0);
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
@@ -363,6 +367,31 @@ module kulan_ddrc_tb;
 
   // Tests
 
+  // Byte n of the line holds n, so every beat and lane shows which bytes it carries
+  task automatic check_line_layout();
+    line_key_t key;
+    request_t request;
+    bit [319:0] beats;
+    key = stimulus::private_key(0, 2, 1);
+    request.write = 1'b1;
+    request.address = line_address(key);
+    for (int n = 0; n < 32; n++)
+      request.data[8*n +: 8] = 8'(n);
+    request_queue[0].push_back(request);
+    stimulus::push(0, 1'b0, key);
+    wait_drained(4'hF, "line layout");
+    if (!u_dram.memory.exists(key)) begin
+      fail("line layout", $sformatf("%s was never written", key_text(key)));
+      return;
+    end
+    beats = u_dram.memory[key];
+    for (int beat = 0; beat < 8; beat++)
+      for (int lane = 0; lane < 4; lane++)
+        if (beats[40*beat + 8*lane +: 8] != 8'(4*beat + lane))
+          fail("line layout", $sformatf("beat %0d lane %0d holds byte 0x%02h, expected byte %0d", beat, lane,
+               beats[40*beat + 8*lane +: 8], 4*beat + lane));
+  endtask
+
   // All four ranks loaded with one read/write mix
   task automatic test_mix(int write_percent, int per_core, bit workload);
     power_on();
@@ -378,6 +407,8 @@ module kulan_ddrc_tb;
         for (int i = 0; i < 12; i++)
           stimulus::push(c, 1'b0, stimulus::recent[c][i]);
       wait_drained(4'hF, "read-back");
+      note("line layout");
+      check_line_layout();
     end
     check_error_registers();
     $display("FIGURE burst_interval_cycles %0d", scoreboard.burst_interval_figure());
@@ -387,7 +418,34 @@ module kulan_ddrc_tb;
     end
   endtask
 
-  // One core streaming to one rank with bank conflicts, hazards on lines, and 35 writes then a read
+  // Wait until a core has had the given number of requests accepted in all
+  task automatic wait_accepted(int core, int count, string what, int limit = 400);
+    repeat (limit) begin
+      if (requests_accepted[core] >= count)
+        return;
+      @(posedge clk_core);
+    end
+    fail("acceptance", $sformatf("%s: core %0d had %0d requests accepted, expected %0d", what, core,
+         requests_accepted[core], count));
+  endtask
+
+  // Fifteen reads of one core and rank, a write to the line of one of them and a read of that
+  // line. The core has sixteen read IDs, so these reads are as many as it can have outstanding,
+  // and the write's order tag runs at most sixteen ahead of the dequeued reads.
+  task automatic reads_then_write(int core, int rank, int position, string what);
+    line_key_t keys [15];
+    int first;
+    first = requests_accepted[core];
+    for (int i = 0; i < 15; i++) begin
+      keys[i] = stimulus::private_key(core, rank, $urandom % BANKS);
+      stimulus::push(core, 1'b0, keys[i]);
+    end
+    stimulus::push(core, 1'b1, keys[position]);
+    stimulus::push(core, 1'b0, keys[position]);
+    wait_accepted(core, first + 17, what);
+  endtask
+
+  // One core streaming to one rank with bank conflicts, hazards on lines, and long queues ahead of a write
   task automatic test_order();
     timing_t t;
     line_key_t pool [4];
@@ -404,7 +462,14 @@ module kulan_ddrc_tb;
     t.trfc = 6;
     t.trefi = 200;
     power_on();
-    program_and_init(t);
+    register_plan::program_timing(t);
+    registers_done();
+
+    note("reads queued before init_done, then a write to the first one's line and a read of it");
+    reads_then_write(2, 3, 0, "reads queued before init_done");
+    start_init();
+    wait_init_done();
+    wait_drained(4'hF, "reads queued before init_done");
 
     note("same bank, reads then writes");
     for (int i = 0; i < 24; i++)
@@ -440,6 +505,18 @@ module kulan_ddrc_tb;
       stimulus::push(2, 1'b1, key);
     stimulus::push(2, 1'b0, key);
     wait_drained(4'hF, "35 writes");
+
+    // With the twenty reads below, core 2 has sent more than 32 reads and 64 writes to rank 3,
+    // so the write's order tag is past half its range and the reads' tags have wrapped
+    note("reads held by a stalled port, then a write to a queued read's line and a read of it");
+    for (int i = 0; i < 20; i++)
+      stimulus::push(2, 1'b0, stimulus::private_key(2, 3, $urandom % BANKS));
+    wait_drained(4'hF, "reads of rank 3");
+    read_ready_mode[2] = READY_STALLED;
+    reads_then_write(2, 3, 6, "reads held by a stalled port");
+    wait_cycles(400);
+    read_ready_mode[2] = READY_ALWAYS;
+    wait_drained(4'hF, "reads held by a stalled port");
   endtask
 
   // Requests before init and from the first cycle after reset; the init sequence itself
@@ -689,6 +766,8 @@ module kulan_ddrc_tb;
 
   // One port holds rd_ready low while the others go on
   task automatic test_stall();
+    int first;
+    int lines;
     power_on();
     program_and_init(register_plan::standard_timing());
     read_ready_mode[1] = READY_STALLED;
@@ -703,6 +782,34 @@ module kulan_ddrc_tb;
       fail("stall", "the stalled port took a line");
     note($sformatf("stalled port holds %0d reads", scoreboard.reads_outstanding(1)));
     read_ready_mode[1] = READY_ALWAYS;
+    wait_drained(4'hF, "stalled port released");
+
+    // Core 0's oldest read to bank 0 has no free line slot, so it must never hold the bank
+    // for itself. Cores 2 and 3 keep rank 0 busy on the other banks so that waits are counted.
+    note("core 0 stalled with reads of rank 0 bank 0, core 1 reading rank 0 bank 0");
+    read_ready_mode[0] = READY_STALLED;
+    lines = lines_received[0];
+    first = requests_accepted[0];
+    for (int i = 0; i < 8; i++)
+      stimulus::push(0, 1'b0, stimulus::private_key(0, 0, 0));
+    wait_accepted(0, first + 8, "stalled reads of bank 0");
+    scoreboard.oldest_wait_core = 1;
+    scoreboard.oldest_wait_rank = 0;
+    scoreboard.oldest_wait_max = 0;
+    scoreboard.oldest_wait_bound = 12;
+    for (int i = 0; i < 60; i++) begin
+      stimulus::push(1, 1'b0, stimulus::private_key(1, 0, 0));
+      stimulus::push(2, 1'b0, stimulus::private_key(2, 0, 1 + i % 3));
+      stimulus::push(2, 1'b0, stimulus::private_key(2, 0, 1 + (i + 1) % 3));
+      stimulus::push(3, 1'b0, stimulus::private_key(3, 0, 1 + (i + 2) % 3));
+      stimulus::push(3, 1'b0, stimulus::private_key(3, 0, 1 + i % 3));
+    end
+    wait_drained(4'b0010, "core 1 beside the stalled port");
+    scoreboard.oldest_wait_bound = 0;
+    note($sformatf("core 1: longest wait of its oldest read %0d bursts of rank 0", scoreboard.oldest_wait_max));
+    if (lines_received[0] != lines)
+      fail("stall", "the stalled port took a line");
+    read_ready_mode[0] = READY_ALWAYS;
     wait_drained(4'hF, "stalled port released");
   endtask
 
@@ -845,6 +952,22 @@ module kulan_ddrc_tb;
     scoreboard.core_wait_bound = 0;
     note($sformatf("longest core waits in bursts: %0d %0d %0d %0d",
          scoreboard.core_wait_max[0], scoreboard.core_wait_max[1], scoreboard.core_wait_max[2], scoreboard.core_wait_max[3]));
+
+    // Every write burst restarts tWTR for core 2's reads, so without the write hold they could wait indefinitely
+    note("rank 0 only: cores 0 and 1 writing, core 2 reading");
+    scoreboard.oldest_wait_core = 2;
+    scoreboard.oldest_wait_rank = 0;
+    scoreboard.oldest_wait_max = 0;
+    scoreboard.oldest_wait_bound = 12;
+    for (int i = 0; i < 120; i++) begin
+      stimulus::push(0, 1'b1, stimulus::private_key(0, 0, $urandom % BANKS));
+      stimulus::push(1, 1'b1, stimulus::private_key(1, 0, $urandom % BANKS));
+      if (i % 2 == 0)
+        stimulus::push(2, 1'b0, stimulus::private_key(2, 0, $urandom % BANKS));
+    end
+    wait_drained(4'hF, "write hold");
+    scoreboard.oldest_wait_bound = 0;
+    note($sformatf("core 2: longest wait of its oldest read %0d bursts of rank 0", scoreboard.oldest_wait_max));
   endtask
 
   // Verdict

@@ -25,6 +25,7 @@ package reference_model_pkg;
     bit         write;
     line_key_t  key;
     bit [255:0] data;
+    longint     accepted_cycle;
   } order_entry_t;
 
   typedef struct packed {
@@ -83,6 +84,13 @@ package reference_model_pkg;
     int core_wait [CORES];
     int core_wait_max [CORES];
 
+    // Bursts of one rank while the oldest request of a watched core to that rank waits
+    int oldest_wait_bound;
+    int oldest_wait_core;
+    int oldest_wait_rank;
+    int oldest_wait;
+    int oldest_wait_max;
+
     int read_return_max = -1;
     int read_return_count;
 
@@ -139,6 +147,7 @@ package reference_model_pkg;
         entry.write = 1'b1;
         entry.key = key;
         entry.data = data;
+        entry.accepted_cycle = core_cycle;
         order_list[core*RANKS + key.rank].push_back(entry);
         if (order_list[core*RANKS + key.rank].size() > deepest_write)
           deepest_write = order_list[core*RANKS + key.rank].size();
@@ -165,6 +174,7 @@ package reference_model_pkg;
         entry.write = 1'b0;
         entry.key = key;
         entry.data = '0;
+        entry.accepted_cycle = core_cycle;
         order_list[core*RANKS + key.rank].push_back(entry);
         if (order_list[core*RANKS + key.rank].size() - 1 > deepest_read)
           deepest_read = order_list[core*RANKS + key.rank].size() - 1;
@@ -190,7 +200,9 @@ package reference_model_pkg;
       int list;
       int found;
       bit loaded;
+      bit oldest_issued;
       bursts_seen++;
+      oldest_issued = 1'b0;
       core = is_shared(key) ? -1 : owner_of(key);
 
       // Acceptance order per core and rank
@@ -218,6 +230,7 @@ package reference_model_pkg;
           end
           if (write)
             write_expect.push_back('{key: key, known: 1'b1, data: order_list[list][found].data});
+          oldest_issued = found == 0 && core == oldest_wait_core && key.rank == oldest_wait_rank;
           order_list[list].delete(found);
         end
       end else if (write) begin
@@ -268,6 +281,21 @@ package reference_model_pkg;
         if (core_wait_bound > 0 && core_wait_mask[c] && core_wait[c] == core_wait_bound)
           fail("fairness", $sformatf("core %0d had waiting requests and got no burst in %0d consecutive bursts",
                c, core_wait_bound));
+      end
+
+      // Oldest request of the watched core and rank, counted once it has had time to reach its queue
+      if (oldest_wait_bound > 0 && key.rank == oldest_wait_rank) begin
+        list = oldest_wait_core*RANKS + oldest_wait_rank;
+        if (oldest_issued) begin
+          oldest_wait = 0;
+        end else if (order_list[list].size() != 0 && order_list[list][0].accepted_cycle + MATURE_CYCLES <= core_cycle) begin
+          oldest_wait++;
+          if (oldest_wait > oldest_wait_max)
+            oldest_wait_max = oldest_wait;
+          if (oldest_wait == oldest_wait_bound)
+            fail("fairness", $sformatf("core %0d request to %s waited %0d bursts of rank %0d as its oldest request",
+                 oldest_wait_core, key_text(order_list[list][0].key), oldest_wait_bound, oldest_wait_rank));
+        end
       end
 
       rank_issued[key.rank]++;
@@ -463,6 +491,7 @@ package reference_model_pkg;
       end
       last_slot_tck = -1;
       last_loaded = 1'b0;
+      oldest_wait = 0;
       expect_corrected = 0;
       expect_uncorrected = 0;
       expect_strobe = 0;

@@ -4,17 +4,19 @@ set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 rm -f "$out"/test=*.log
 
-# Sources and runs come from design.json; DESIGN_FILES, BENCH_FILES and RUNS override them
+# Sources and runs come from design.json; DESIGN_FILES, BENCH_FILES and RUNS override them.
+# SIM_ARGS replaces the simulator arguments, for example +verilator+rand+reset+2 +verilator+seed+7
 field() {
   python3 -c "import json; d = json.load(open('design.json')); print($1)"
 }
 design_files=${DESIGN_FILES:-$(field '" ".join(d["files"])')}
 bench_files=${BENCH_FILES:-$(field '" ".join(d["bench"]["files"])')}
 runs=${RUNS:-$(field '"\n".join(a.replace(" ", ",") for a in d["bench"]["plusargs"])')}
+sim_args=${SIM_ARGS:-+verilator+seed+1}
 
 # PDK models of the two-port SRAM macro and of the standard cells that the wrappers use
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -32,7 +34,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 \
 for run in $runs; do echo "$run"; done | xargs -P 4 -I RUN sh -c '
   name=$(echo "RUN" | tr -d "+" | tr "," "_")
   start=$(date +%s.%N)
-  "'"$out"'/obj/kulan_ddrc_tb" +verilator+seed+1 $(echo "RUN" | tr "," " ") +period_ns=7.2727 > "'"$out"'/$name.log" 2>&1 || true
+  "'"$out"'/obj/kulan_ddrc_tb" '"$sim_args"' $(echo "RUN" | tr "," " ") +period_ns=7.2727 > "'"$out"'/$name.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -v "^- \|^FIGURE\|^\s*$" "'"$out"'/$name.log" | tail -1)
   printf "%-30s %6.1f s  %s\n" "RUN" "$seconds" "$verdict"
