@@ -86,7 +86,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/kulan_ddrc.sdc"
     ]
   },
   "goal": {

@@ -133,3 +133,34 @@ their plusargs.
      - The core drops each gate 18 cycles after it opened, and the edge count
        is cleared while the core holds the gate closed.
      - bench ``test=gate`` (missing pulse, then a clean line)
+   * - R3-1
+     - Two cores stream writes to rank 0 and a third reads it. Every
+       decision comes 5 tCK after a write, so the read never meets tWTR (8
+       tCK) at its turn and waits as long as the write streams last.
+     - medium
+     - Write hold: a core whose head read was passed over while it waited
+       for tWTR stops further writes of the rank until it has issued.
+     - bench ``test=fairness`` (read behind two write streams)
+   * - R3-2
+     - A core reserves a bank for its head read, then its younger reads to
+       other banks take its last read slots. If its port has stopped, the
+       head can never issue and the bank stays reserved for ever.
+     - medium
+     - A core that owns a reservation or the write hold offers only its
+       head, and a reservation ends when its head stops being ready.
+     - bench ``test=stall`` (stalled core with reads to two banks)
+   * - R3-3
+     - An extra strobe edge inside the preamble, after the gate has opened,
+       closes the gate one pulse early. The lane still delivers four pairs,
+       shifted by one, so the realignment does not see it.
+     - medium
+     - None yet. ECC flags most such lines, not all. Listed as open.
+     - bench ``test=strobe_faults`` checks only that the next line is clean
+   * - R3-4
+     - The read gate's latch can power up open. If the strobe then stays
+       high from power-up until the first read's preamble, the preamble's
+       falling edge enters the FIFO as a beat pair before the gate opens,
+       and the first line after power-up is shifted without an error flag.
+     - low
+     - None yet. Listed as open.
+     - not covered

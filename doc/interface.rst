@@ -145,6 +145,10 @@ eight writes are waiting for data. A port that stops taking read data
 to four lines per rank for each core, and further reads of that core wait in
 their queues.
 
+The four ports share one enqueue slot per rank and cycle, served round robin.
+When all four cores offer requests to one rank in every cycle, each core gets
+one in every four cycles until its queue is full.
+
 Requests are accepted from the first cycle after ``rst_core_n`` is released,
 before the DRAM is initialized. They wait in the queues until ``init_done`` is
 set, and nothing is issued to the DRAM before then.
@@ -353,7 +357,9 @@ Register port
 The register port runs on ``clk_reg`` (25 MHz) with a four-phase handshake.
 The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises
 ``reg_req`` and holds everything steady until ``reg_ack`` rises. For a read,
-``reg_rdata`` is valid while ``reg_ack`` is high. The requester then lowers
+``reg_rdata`` is valid while ``reg_ack`` is high. It changes only on the
+``clk_reg`` edge at which ``reg_ack`` rises, and then holds. On a write it shows
+the register's value from before the write. The requester then lowers
 ``reg_req``, and ``reg_ack`` falls after it. A new request may start once
 ``reg_ack`` is low. An access takes about six ``clk_reg`` cycles.
 
@@ -435,7 +441,8 @@ low, ``req_ready``, ``wr_ready`` and ``rd_valid`` are low, and the register port
 does not acknowledge. A register access started during the core reset waits
 and completes after it.
 
-``rst_reg_n`` resets only the ``clk_reg`` side of the register port. The core
+``rst_reg_n`` resets only the ``clk_reg`` side of the register port. It must
+stay low for at least two ``clk_reg`` cycles. The core
 keeps running, the registers keep their values, and an access in progress is
 abandoned: ``reg_ack`` falls and the requester must start it again. A write
 that had already reached the core may have taken effect.

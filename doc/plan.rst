@@ -137,6 +137,17 @@ The window matters when few ranks carry the traffic. Bursts to one bank need
 spacing of the bus. A core that streams to one rank and alternates two banks
 therefore keeps the bus busy only with a window of two or more.
 
+``LOOKAHEAD`` is 1. The first synthesis, with the planned value of 2, gave
+45,874 cells and 52,033 placed instances, of which 8,178 were buffers. Each
+step of the parameter costs about 5,300 cells rather than the 1,000 flops of
+the first estimate, because IHP has no flip-flop with an enable, so every
+window bit also needs a multiplexer, and the candidate logic grows with the
+square of the window. A value of 1 brings the placed count nearest 31,000.
+The window logic, the reservation and the write hold stay in the RTL for any
+value from 1 to 4. With 1 the queues are strictly first in, first out, and a
+core that streams to one rank with bank conflicts gets one burst every 6 to 8
+tCK instead of every 5.
+
 Write data and line slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -221,19 +232,39 @@ rank, which must wait until D' >= D + 4 + CL + tWTR (8 tCK at reset values).
 A read followed by a write of the same rank needs WRITE >= READ + CL + 4, which
 the spacing always gives.
 
-Bank reservation
-~~~~~~~~~~~~~~~~
+Bank reservation and write hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A round robin over eligible bits alone can starve a core. Take only rank 0
 loaded with reads: cores 0 and 3 want bank 0, core 1 bank 1 and core 2 bank 2.
 If core 3 issues to bank 0 at tCK 0, bank 0 is busy at core 0's turn, core 1
-and core 2 follow, and core 3 takes bank 0 again at its turn, for ever. So
-when a rank grants core k, every other core of that rank whose order-ready
-head request is ready in all but its bank reserves that bank, if no core holds
-it. Requests of other cores to a reserved bank are not eligible, and the
-reservation ends when its core issues to that bank. Such a head stays ready
-until it issues (its tag and line readiness cannot be taken away by another
-core), so the reservation cannot block a bank for a core that is stalled.
+and core 2 follow, and core 3 takes bank 0 again at its turn, for ever.
+
+Each rank engine therefore watches the head of every core, that is the oldest
+request of the pair's order-ready queue, and whether its order tag and line
+allow it (``head_ready``). At a grant of its rank, a core is passed over if the
+round robin went past it to reach the winner, or if it is the winner but
+issued a younger entry of its window. A core whose head was passed over and
+waits only for its bank reserves that bank, if no core holds it. Requests of
+other cores to a reserved bank are not eligible, and the reservation ends when
+its core issues to that bank. The states are sampled in the decision cycle,
+because the bank timers move on at the next tCK boundary.
+
+tWTR can starve a read in the same way. With two cores streaming writes to
+rank 0, every decision comes 5 tCK after a write, so a read of rank 0 never
+meets tWTR (8 tCK) at its turn. A core whose head read was passed over while
+it waited for tWTR sets the rank's write hold, and no write of that rank is
+eligible until that read has issued, except a write to a bank that a core
+already holds. No new write takes a bank while the hold is set.
+
+While a core owns a reservation or the write hold, its window offers only
+its head. Otherwise its younger reads could take the read slots that the head
+needs, and the bank would be held for a head that cannot go. A reservation
+also ends if its head stops being ready, so a core whose port has stopped
+never keeps a bank from the others. The bench's fairness run checks both
+bounds: the starved core of the example above must be served within 16
+bursts (it waited up to 115 before these rules), and a read behind two write
+streams within 12 bursts of its rank (it waited up to 30).
 
 Refresh and init
 ----------------

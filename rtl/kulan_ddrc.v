@@ -98,7 +98,7 @@ module kulan_ddrc (
     output wire [13:0]  scan_out
 );
 
-    parameter LOOKAHEAD = 2;
+    parameter LOOKAHEAD = 1;
 
     // Chains are stitched after synthesis, so the RTL only holds the pins
     assign scan_out = 14'd0;

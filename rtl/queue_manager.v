@@ -80,13 +80,48 @@ module queue_manager #(
     wire [7:0]   capture_slots;
     wire [3:0]   parity_bad;
 
+    // Enqueue staging. Two requests of each core wait here beside the
+    // arbiters, so that enqueue_ready comes straight from a flop and the
+    // handshake does not make a round trip across the Q0/Q1 row.
+    wire [3:0]  staged_valid;
+    wire [3:0]  staged_write;
+    wire [7:0]  staged_rank;
+    wire [7:0]  staged_bank;
+    wire [51:0] staged_row;
+    wire [23:0] staged_column;
+    wire [15:0] staged_id;
+
     // Request parity without the tag, shared by the four ranks
     wire [3:0] field_parity;
 
     generate
         for (core = 0; core < 4; core = core + 1) begin : g_core
-            assign field_parity[core] = ^{enqueue_row[13*core +: 13], enqueue_bank[2*core +: 2], enqueue_column[6*core +: 6], enqueue_id[4*core +: 4]};
-            assign enqueue_ready[core] = enqueue_grant[core] | enqueue_grant[4+core] | enqueue_grant[8+core] | enqueue_grant[12+core];
+            wire        stage_empty;
+            wire        stage_full;
+            wire [27:0] stage_head;
+            wire        taken = enqueue_grant[core] | enqueue_grant[4+core] | enqueue_grant[8+core] | enqueue_grant[12+core];
+
+            register_fifo #(
+                .WIDTH       (28),
+                .DEPTH       (2),
+                .INDEX_WIDTH (1)
+            ) u_stage (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .push      (enqueue_valid[core] & ~stage_full),
+                .push_data ({enqueue_write[core], enqueue_rank[2*core +: 2], enqueue_bank[2*core +: 2],
+                             enqueue_row[13*core +: 13], enqueue_column[6*core +: 6], enqueue_id[4*core +: 4]}),
+                .pop       (taken),
+                .head      (stage_head),
+                .empty     (stage_empty),
+                .full      (stage_full)
+            );
+
+            assign enqueue_ready[core] = ~stage_full;
+            assign staged_valid[core] = ~stage_empty;
+            assign {staged_write[core], staged_rank[2*core +: 2], staged_bank[2*core +: 2],
+                    staged_row[13*core +: 13], staged_column[6*core +: 6], staged_id[4*core +: 4]} = stage_head;
+            assign field_parity[core] = ^{staged_row[13*core +: 13], staged_bank[2*core +: 2], staged_column[6*core +: 6], staged_id[4*core +: 4]};
         end
     endgenerate
 
@@ -100,11 +135,11 @@ module queue_manager #(
 
             for (core = 0; core < 4; core = core + 1) begin : g_request
                 localparam [1:0] CORE = core;
-                wire [2:0] write_queue = {CORE, enqueue_write[core]};
+                wire [2:0] write_queue = {CORE, staged_write[core]};
 
-                assign request[core] = enqueue_valid[core] & (enqueue_rank[2*core +: 2] == RANK) & ~queue_full[8*rank + write_queue];
-                assign queue_accept[8*rank + 2*core] = grant[core] & ~enqueue_write[core];
-                assign queue_accept[8*rank + 2*core + 1] = grant[core] & enqueue_write[core];
+                assign request[core] = staged_valid[core] & (staged_rank[2*core +: 2] == RANK) & ~queue_full[8*rank + write_queue];
+                assign queue_accept[8*rank + 2*core] = grant[core] & ~staged_write[core];
+                assign queue_accept[8*rank + 2*core + 1] = grant[core] & staged_write[core];
             end
 
             round_robin u_enqueue_arbiter (
@@ -127,12 +162,12 @@ module queue_manager #(
                 write_entry = 32'd0;
                 write_address = 8'd0;
                 for (c = 0; c < 4; c = c + 1) begin
-                    tag = enqueue_write[c] ? accept_count[6*(8*rank + 2*c) +: 6] : accept_count[6*(8*rank + 2*c + 1) +: 6];
-                    index = enqueue_write[c] ? accept_count[6*(8*rank + 2*c + 1) +: 5] : accept_count[6*(8*rank + 2*c) +: 5];
+                    tag = staged_write[c] ? accept_count[6*(8*rank + 2*c) +: 6] : accept_count[6*(8*rank + 2*c + 1) +: 6];
+                    index = staged_write[c] ? accept_count[6*(8*rank + 2*c + 1) +: 5] : accept_count[6*(8*rank + 2*c) +: 5];
                     if (grant[c]) begin
-                        write_entry[31:7] = {enqueue_row[13*c +: 13], enqueue_bank[2*c +: 2], enqueue_column[6*c +: 6], enqueue_id[4*c +: 4]};
+                        write_entry[31:7] = {staged_row[13*c +: 13], staged_bank[2*c +: 2], staged_column[6*c +: 6], staged_id[4*c +: 4]};
                         write_entry[6:0] = {tag, field_parity[c] ^ (^tag)};
-                        write_address = {c[1:0], enqueue_write[c], index};
+                        write_address = {c[1:0], staged_write[c], index};
                     end
                 end
             end

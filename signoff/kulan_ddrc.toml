@@ -2,17 +2,17 @@ include = "signoff/kulan_ddrc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/kulan_ddrc/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/kulan_ddrc/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/kulan_ddrc/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/kulan_ddrc.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/kulan_ddrc.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

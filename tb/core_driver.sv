@@ -183,12 +183,15 @@ module core_driver
           fail("read data", $sformatf("core %0d: ID %0d word inside the line of ID %0d", CORE, rd_id, line_id));
         end
         take_word();
+        if (read_ready_mode[CORE] == READY_COUNTED)
+          words_to_take[CORE]--;
       end
       if (!rd_ready)
         ready_since_ns = $realtime;
       case (read_ready_mode[CORE])
         READY_ALWAYS: rd_ready <= 1'b1;
         READY_RANDOM: rd_ready <= $urandom % 100 < 60;
+        READY_COUNTED: rd_ready <= words_to_take[CORE] > 0;
         default: rd_ready <= 1'b0;
       endcase
     end

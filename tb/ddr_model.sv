@@ -281,6 +281,10 @@ module ddr_model
     bit [2:0] command;
     tck++;
 
+    // A NOP has RAS_n, CAS_n and WE_n high as well as every CS_n
+    if (p.cs_n == 4'hF && {p.ras_n, p.cas_n, p.we_n} != 3'b111)
+      fail("command", $sformatf("NOP with a command pin low: %s", pins_text(p)));
+
     if (p.cke == 4'h0) begin
       if (p.cs_n != 4'hF)
         fail("init", $sformatf("command while CKE is low: %s", pins_text(p)));

@@ -252,6 +252,52 @@ module kulan_ddrc_tb;
     wait_cycles(60);
   endtask
 
+  // Wait until every queued request has been on the bus, then give the last read lines time to
+  // reach the store. Every port must then be offering a word.
+  task automatic wait_requests_issued();
+    int waiting;
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      waiting = 0;
+      for (int c = 0; c < CORES; c++)
+        waiting += request_queue[c].size() + !driver_idle[c];
+      foreach (scoreboard.order_list[i])
+        waiting += scoreboard.order_list[i].size();
+    end while (waiting != 0 && waited < 8000);
+    if (waiting != 0)
+      fail("watchdog", $sformatf("%0d requests still off the bus after %0d core cycles", waiting, waited));
+    wait_cycles(100);
+    for (int c = 0; c < CORES; c++)
+      if (core_rd_valid[c] !== 1'b1)
+        fail("stall", $sformatf("core %0d offers no read word with its lines waiting", c));
+  endtask
+
+  // All ports stalled with six lines each waiting in the store
+  task automatic hold_lines();
+    for (int c = 0; c < CORES; c++) begin
+      read_ready_mode[c] = READY_STALLED;
+      for (int i = 0; i < 6; i++)
+        stimulus::push(c, 1'b0, stimulus::private_key(c, i % RANKS, $urandom % BANKS));
+    end
+    wait_requests_issued();
+  endtask
+
+  task automatic wait_words_taken();
+    int left;
+    repeat (200) begin
+      @(posedge clk_core);
+      left = 0;
+      for (int c = 0; c < CORES; c++)
+        left += words_to_take[c];
+      if (left == 0)
+        return;
+    end
+    fail("watchdog", $sformatf("%0d read words not taken in 200 core cycles", left));
+  endtask
+
   // Register accesses through the register driver
   task automatic registers_done();
     while (register_completed < register_queued)
@@ -415,6 +461,45 @@ module kulan_ddrc_tb;
     if (workload) begin
       $display("FIGURE load_start_ns %0d", int'(scoreboard.load_start_ns));
       $display("FIGURE load_end_ns %0d", int'(scoreboard.load_end_ns));
+    end
+  endtask
+
+  // Requests accepted at the pins, counted on the rising edge
+  int pin_accepts [CORES];
+
+  always @(posedge clk_core)
+    for (int c = 0; c < CORES; c++)
+      if (core_req_valid[c] === 1'b1 && core_req_ready[c] === 1'b1)
+        pin_accepts[c]++;
+
+  // All four cores offer reads to one rank in every cycle while nothing leaves the queues. The
+  // ports take their first requests at once, so counting starts 12 cycles in. Each core then
+  // has one acceptance in every four cycles and keeps offering, since it has sixteen read IDs.
+  task automatic check_enqueue_share(int rank);
+    int first [CORES];
+    int count;
+    bit [3:0] stopped;
+    for (int c = 0; c < CORES; c++)
+      for (int i = 0; i < IDS; i++)
+        stimulus::push(c, 1'b0, stimulus::private_key(c, rank, $urandom % BANKS));
+    wait_cycles(12);
+    @(negedge clk_core);
+    for (int c = 0; c < CORES; c++)
+      first[c] = pin_accepts[c];
+    stopped = '0;
+    repeat (32) begin
+      @(negedge clk_core);
+      for (int c = 0; c < CORES; c++)
+        if (core_req_valid[c] !== 1'b1)
+          stopped[c] = 1'b1;
+    end
+    for (int c = 0; c < CORES; c++) begin
+      count = pin_accepts[c] - first[c];
+      if (stopped[c])
+        fail("enqueue", $sformatf("core %0d stopped offering requests to rank %0d (%0d accepted)", c, rank, count));
+      else if (count != 8)
+        fail("enqueue", $sformatf("core %0d had %0d requests to rank %0d accepted in 32 cycles, expected 8",
+             c, count, rank));
     end
   endtask
 
@@ -663,6 +748,31 @@ module kulan_ddrc_tb;
     register_plan::check_timing(t);
     queue_expect(REG_STATUS, 32'h1);
     wait_drained(4'hF, "traffic across rst_reg_n");
+
+    // The ports stall with lines waiting, take one to three words each and then see rst_core_n.
+    // After it the ports stall again, so that lines are returned from the store.
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("rst_core_n while every port is inside a line (round %0d)", round));
+      hold_lines();
+      for (int c = 0; c < CORES; c++) begin
+        words_to_take[c] = 1 + (c + round) % 3;
+        read_ready_mode[c] = READY_COUNTED;
+      end
+      wait_words_taken();
+      wait_cycles($urandom % 8);
+      assert_core_reset();
+      wait_cycles(20);
+      release_core(1'b0);
+      program_and_init(t);
+      hold_lines();
+      for (int c = 0; c < CORES; c++) begin
+        read_ready_mode[c] = READY_RANDOM;
+        stimulus::random_traffic(c, 60, 40, 4'hF, 10, 0);
+      end
+      wait_drained(4'hF, "traffic after rst_core_n inside lines");
+    end
+    for (int c = 0; c < CORES; c++)
+      read_ready_mode[c] = READY_ALWAYS;
   endtask
 
   // Single-bit and double-bit errors injected on read data, in data and check bits
@@ -811,6 +921,46 @@ module kulan_ddrc_tb;
       fail("stall", "the stalled port took a line");
     read_ready_mode[0] = READY_ALWAYS;
     wait_drained(4'hF, "stalled port released");
+
+    // Core 0 sends more reads of two banks than it has line slots for rank 0, so a bank that
+    // it reserved while it still had slots must be given up once its head can no longer issue
+    for (int b = 0; b < BANKS; b += 2) begin
+      note($sformatf("core 0 stalled with reads of rank 0 banks %0d and %0d, core 1 reading them", b, b + 1));
+      read_ready_mode[0] = READY_STALLED;
+      lines = lines_received[0];
+      scoreboard.oldest_wait_core = 1;
+      scoreboard.oldest_wait_rank = 0;
+      scoreboard.oldest_wait_max = 0;
+      scoreboard.oldest_wait_bound = 12;
+      for (int i = 0; i < 10; i++)
+        stimulus::push(0, 1'b0, stimulus::private_key(0, 0, b + i % 2));
+      for (int i = 0; i < 60; i++)
+        stimulus::push(1, 1'b0, stimulus::private_key(1, 0, b + i % 2));
+      wait_drained(4'b0010, "core 1 beside the stalled port");
+      scoreboard.oldest_wait_bound = 0;
+      note($sformatf("core 1: longest wait of its oldest read %0d bursts of rank 0", scoreboard.oldest_wait_max));
+      if (lines_received[0] != lines)
+        fail("stall", "the stalled port took a line");
+      read_ready_mode[0] = READY_ALWAYS;
+      wait_drained(4'hF, "stalled port released");
+    end
+
+    // Each port in turn holds rd_ready low while the other three read and write on all ranks
+    for (int stalled = 0; stalled < CORES; stalled++) begin
+      note($sformatf("core %0d stalled, the others loaded", stalled));
+      read_ready_mode[stalled] = READY_STALLED;
+      lines = lines_received[stalled];
+      for (int i = 0; i < 24; i++)
+        stimulus::push(stalled, 1'b0, stimulus::private_key(stalled, i % RANKS, $urandom % BANKS));
+      for (int c = 0; c < CORES; c++)
+        if (c != stalled)
+          stimulus::random_traffic(c, 80, 40, 4'hF, 10, 0);
+      wait_drained(4'hF & ~(4'b0001 << stalled), "cores beside the stalled port", 12000);
+      if (lines_received[stalled] != lines)
+        fail("stall", $sformatf("stalled core %0d took a line", stalled));
+      read_ready_mode[stalled] = READY_ALWAYS;
+      wait_drained(4'hF, "stalled port released");
+    end
   endtask
 
   // DR-1: strobe delay across the gate window and a missing pulse on one lane
@@ -923,8 +1073,12 @@ module kulan_ddrc_tb;
   // Rank and core service bounds
   task automatic test_fairness();
     line_key_t key;
+    int reader;
     power_on();
+    note("enqueue slot of rank 0 shared by four cores before init");
+    check_enqueue_share(0);
     program_and_init(register_plan::standard_timing());
+    wait_drained(4'hF, "reads queued before init");
 
     note("four ranks of reads, rank 0 alternating between two banks");
     scoreboard.rank_window_bound = 8;
@@ -953,21 +1107,46 @@ module kulan_ddrc_tb;
     note($sformatf("longest core waits in bursts: %0d %0d %0d %0d",
          scoreboard.core_wait_max[0], scoreboard.core_wait_max[1], scoreboard.core_wait_max[2], scoreboard.core_wait_max[3]));
 
-    // Every write burst restarts tWTR for core 2's reads, so without the write hold they could wait indefinitely
-    note("rank 0 only: cores 0 and 1 writing, core 2 reading");
-    scoreboard.oldest_wait_core = 2;
-    scoreboard.oldest_wait_rank = 0;
-    scoreboard.oldest_wait_max = 0;
-    scoreboard.oldest_wait_bound = 12;
-    for (int i = 0; i < 120; i++) begin
-      stimulus::push(0, 1'b1, stimulus::private_key(0, 0, $urandom % BANKS));
-      stimulus::push(1, 1'b1, stimulus::private_key(1, 0, $urandom % BANKS));
-      if (i % 2 == 0)
-        stimulus::push(2, 1'b0, stimulus::private_key(2, 0, $urandom % BANKS));
+    // With one rank alone a read of a bank must wait 6 tCK after the previous read of it, and bursts
+    // come every 5 tCK. Without its reservation the second core of a bank would meet the bank busy
+    // at each of its turns while the first core takes it again in between.
+    note("each rank alone: cores 0 and 1 on one bank, cores 2 and 3 on its neighbour");
+    scoreboard.core_wait_bound = 12;
+    scoreboard.core_wait_mask = 4'hF;
+    scoreboard.core_wait_max = '{default: 0};
+    for (int r = 0; r < RANKS; r++) begin
+      for (int b = 0; b < BANKS; b += 2) begin
+        for (int i = 0; i < 25; i++)
+          for (int c = 0; c < CORES; c++)
+            stimulus::push(c, 1'b0, stimulus::private_key(c, r, b + c / 2));
+        wait_drained(4'hF, "shared banks");
+      end
     end
-    wait_drained(4'hF, "write hold");
-    scoreboard.oldest_wait_bound = 0;
-    note($sformatf("core 2: longest wait of its oldest read %0d bursts of rank 0", scoreboard.oldest_wait_max));
+    scoreboard.core_wait_bound = 0;
+    note($sformatf("longest core waits in bursts: %0d %0d %0d %0d",
+         scoreboard.core_wait_max[0], scoreboard.core_wait_max[1], scoreboard.core_wait_max[2], scoreboard.core_wait_max[3]));
+
+    // Every write burst restarts tWTR for the reader, so without the write hold its reads could wait
+    // indefinitely. The reading core differs by rank (2, 1, 0 and 3) and the next two cores write.
+    for (int r = 0; r < RANKS; r++) begin
+      reader = (6 - r) % CORES;
+      note($sformatf("rank %0d alone: cores %0d and %0d writing, core %0d reading", r, (reader + 1) % CORES,
+           (reader + 2) % CORES, reader));
+      scoreboard.oldest_wait_core = reader;
+      scoreboard.oldest_wait_rank = r;
+      scoreboard.oldest_wait_max = 0;
+      scoreboard.oldest_wait_bound = 12;
+      for (int i = 0; i < 80; i++) begin
+        stimulus::push((reader + 1) % CORES, 1'b1, stimulus::private_key((reader + 1) % CORES, r, $urandom % BANKS));
+        stimulus::push((reader + 2) % CORES, 1'b1, stimulus::private_key((reader + 2) % CORES, r, $urandom % BANKS));
+        if (i % 2 == 0)
+          stimulus::push(reader, 1'b0, stimulus::private_key(reader, r, $urandom % BANKS));
+      end
+      wait_drained(4'hF, "write hold");
+      scoreboard.oldest_wait_bound = 0;
+      note($sformatf("core %0d: longest wait of its oldest read %0d bursts of rank %0d", reader,
+           scoreboard.oldest_wait_max, r));
+    end
   endtask
 
   // Verdict

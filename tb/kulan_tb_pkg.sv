@@ -97,8 +97,10 @@ package kulan_tb_pkg;
   injection_t injection [line_key_t];
 
   // Core driver settings and progress
-  typedef enum bit [1:0] {READY_ALWAYS, READY_RANDOM, READY_STALLED} ready_mode_t;
+  // READY_COUNTED takes the number of words in words_to_take, then stalls
+  typedef enum bit [1:0] {READY_ALWAYS, READY_RANDOM, READY_STALLED, READY_COUNTED} ready_mode_t;
   ready_mode_t read_ready_mode [CORES];
+  int words_to_take [CORES];
   int request_gap_percent [CORES];
   int data_gap_percent [CORES];
   bit early_write_data [CORES];
@@ -233,13 +235,13 @@ package kulan_tb_pkg;
   endfunction
 
   // Rows are split by owner: row[12] marks lines shared by all cores, row[11:10] names
-  // the owning core of a private line and row[9:8] the reset epoch.
-  function automatic bit [12:0] private_row(int core, int epoch, bit [7:0] low);
-    return {1'b0, 2'(core), 2'(epoch), low};
+  // the owning core of a private line and row[9:7] the reset epoch.
+  function automatic bit [12:0] private_row(int core, int epoch, bit [6:0] low);
+    return {1'b0, 2'(core), 3'(epoch), low};
   endfunction
 
-  function automatic bit [12:0] shared_row(int epoch, bit [7:0] low);
-    return {1'b1, 2'b00, 2'(epoch), low};
+  function automatic bit [12:0] shared_row(int epoch, bit [6:0] low);
+    return {1'b1, 2'b00, 3'(epoch), low};
   endfunction
 
   function automatic bit is_shared(line_key_t key);
@@ -289,7 +291,7 @@ package kulan_tb_pkg;
       line_key_t key;
       key.rank = 2'(rank);
       key.bank = 2'(bank);
-      key.row = private_row(core, epoch, 8'($urandom));
+      key.row = private_row(core, epoch, 7'($urandom));
       key.column = 6'($urandom);
       return key;
     endfunction
@@ -299,7 +301,7 @@ package kulan_tb_pkg;
       line_key_t key;
       key.rank = 2'(index);
       key.bank = 2'(index / 4);
-      key.row = shared_row(epoch, 8'(index));
+      key.row = shared_row(epoch, 7'(index));
       key.column = 6'(5*index);
       return key;
     endfunction

@@ -401,6 +401,11 @@ package reference_model_pkg;
              core, id, key_text(read.key)));
         return;
       end
+      // A core's lines return in the order of their bursts
+      for (int i = 0; i < found; i++)
+        if (!is_shared(read_bursts[i].key) && owner_of(read_bursts[i].key) == core)
+          fail("return order", $sformatf("core %0d got %s ahead of %s, whose burst was issued first",
+               core, key_text(read.key), key_text(read_bursts[i].key)));
       burst = read_bursts[found];
       read_bursts.delete(found);
 

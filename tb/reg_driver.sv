@@ -22,6 +22,8 @@ module reg_driver
   int reg_reset_cycles = 0;
   logic previous_ack;
   logic previous_req;
+  logic [31:0] previous_rdata;
+  bit rdata_sampled;
 
   initial begin
     reg_req = 1'b0;
@@ -119,8 +121,10 @@ module reg_driver
     core_reset_cycles = rst_core_n ? 0 : core_reset_cycles + 1;
     if (!checks_on) begin
       reg_reset_cycles = 0;
+      rdata_sampled = 1'b0;
     end else if (!rst_reg_n) begin
       reg_reset_cycles++;
+      rdata_sampled = 1'b0;
       if (reg_reset_cycles >= 2 && reg_ack !== 1'b0)
         fail("register port", "reg_ack high while rst_reg_n is low");
     end else begin
@@ -131,9 +135,16 @@ module reg_driver
         fail("register port", "reg_ack rose while rst_core_n was low");
       if (reg_ack === 1'b0 && previous_ack === 1'b1 && previous_req)
         fail("register port", "reg_ack fell while reg_req was still high");
+
+      // reg_rdata moves only with the rise of reg_ack
+      if (rdata_sampled && reg_rdata !== previous_rdata && !(reg_ack === 1'b1 && previous_ack === 1'b0))
+        fail("register port", $sformatf("reg_rdata changed from 0x%08h to 0x%08h without a rise of reg_ack",
+             previous_rdata, reg_rdata));
+      rdata_sampled = 1'b1;
     end
     previous_ack = reg_ack;
     previous_req = reg_req;
+    previous_rdata = reg_rdata;
   end
 
 endmodule

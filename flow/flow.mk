@@ -1,0 +1,63 @@
+# Physical flow targets, included by the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/kulan_ddrc/base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/kulan_ddrc/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+
+# Inputs of each stage
+SYNTH_INPUTS = design.json $(RTL_FILES) constraints/kulan_ddrc.sdc flow/config.mk
+FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/scan_domains.tcl flow/scan_replace.tcl \
+  flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/scan_domains.tcl flow/scan_stitch.tcl
+CTS_INPUTS = flow/post_cts.tcl
+GRT_INPUTS = flow/global_route.tcl
+
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+FLOOR_CHECK = openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
+
+.PHONY: synth floorplan place cts grt check-floorplan-bad clean-flow
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+# Each stage starts from the database that the stage before it saved, and
+# reruns when the content of its own inputs changes (scripts/stamp). The stock
+# targets do not see our hook scripts, so the do- targets run a stage outright.
+STAMPS = $(FLOW_WORK)/stamps
+
+$(STAMPS)/%.sha: FORCE
+	@scripts/stamp $@ $($*_INPUTS)
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/SYNTH.sha
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/FLOORPLAN.sha
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/PLACE.sha
+	$(ORFS) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/CTS.sha
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/GRT.sha
+	$(ORFS) do-grt
+
+# The check must fail on a database with one SRAM turned the wrong way
+check-floorplan-bad: $(PLACED_ODB)
+	! CHECK_FAULT=tests/cases/floorplan_bad/rotate_macro.tcl $(FLOOR_CHECK) > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1
+	grep -q '^MISS: RL0 is R0, not MX' $(FLOW_LOGS)/check_floorplan_bad.log
+
+clean-flow:
+	rm -rf $(FLOW_WORK)

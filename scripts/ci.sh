@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# Checks run on every landing: function, the flow through placement, early
+# sign-off of the placed design, and the floorplan targets
+set -uo pipefail
+
+config=signoff/kulan_ddrc.toml
+placed=build/flow/results/ihp-sg13g2/kulan_ddrc/base/3_place.odb
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@"; then
+        echo "== $name: pass"
+        passed=$((passed + 1))
+    else
+        echo "== $name: FAIL"
+        failed=$((failed + 1))
+    fi
+}
+
+step function signoff run $config --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+step placement make place
+step early signoff run $config --early $placed -j 8 --out build/signoff/ci-early
+step floorplan make check-floorplan
+step floorplan-fault make check-floorplan-bad
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
