@@ -460,3 +460,167 @@ The command and write-lane outputs are compared against the forwarded clocks
 at their pins, so the skew between a lane's data flops and its strobe flop is
 what counts. Both sit in the south band under their pins and are fed by the
 same branch of the clock tree.
+
+Floorplan
+---------
+
+The outline is sized from the synthesized netlist (``flow/outline.tcl``). It
+adds the standard cell area, the area that scan replacement adds and the
+eight SRAMs, and divides by the starting utilization of 53% at a 3:2 aspect.
+The figures below are those of run 3 in runs/ (LOOKAHEAD 1).
+
+=========================================== =====================
+quantity                                    value
+=========================================== =====================
+standard cells after synthesis              0.678 mm2
+scan replacement of 7,649 flops             0.111 mm2
+SRAMs, 8 x 702.83 x 136.97 um               0.770 mm2
+core at 53%                                 2100.48 x 1402.38 um
+east column                                 544.82 um
+=========================================== =====================
+
+The SRAMs stand in four rows of two against the west edge, with a channel of
+150 um between the two SRAMs of a row. Each SRAM turns its pins towards the
+band that reads and writes it. The band heights between the rows follow the
+synthesized area of the units in each band, found by instance name. From south
+to north:
+
+========================= ================== ==============================================
+band or row               height (um)        contents
+========================= ================== ==============================================
+south band                75.60              five lanes, command block, read control
+RL0, RL1 (mirrored)       136.97             read-line SRAMs, pins north
+line band                 207.90             line store, ECC encode and decode
+WL0, WL1                  136.97             write-line SRAMs, pins south
+back-to-back gap          30.00              blocked
+Q2, Q3 (mirrored)         136.97             queue SRAMs of ranks 2 and 3, pins north
+central band              344.44             queue manager, rank engines, scheduler
+Q0, Q1                    136.97             queue SRAMs of ranks 0 and 1, pins south
+north band                196.56             four requestor ports
+========================= ================== ==============================================
+
+The east column spans all bands and holds the register port and the clock
+spine. Each SRAM has a 10 um keep-out, and a soft blockage over each channel
+keeps the global placer out of it while repair buffers may still go in.
+
+Crossings
+~~~~~~~~~
+
+The SRAMs obstruct Metal1 to Metal4, and Metal5 runs east-west, so a net with
+pins on both sides of a macro row must pass it in the channel or in the east
+column. A 150 um channel holds 312 tracks on each of Metal2 and Metal4, 624 in
+all, and the east column 2,268. The counts are from the placed design of run 3
+(``scripts/check_floorplan.tcl``).
+
+============ ============= ========================================
+macro row    nets crossing of which all pins west of the east column
+============ ============= ========================================
+RL0, RL1     161           110
+WL0, WL1     262           229
+Q2, Q3       277           229
+Q0, Q1       351           324
+============ ============= ========================================
+
+The worst row, Q0/Q1, would fill about half of its channel even if every net
+whose pins all lie west of the east column took the channel. Its crossings are
+the four ports' requests into the enqueue stage, the merged write-data stream
+and the read return. The enqueue handshake crosses this row only from flop to
+flop, since the ready comes from the stage's own flops.
+
+Pins
+~~~~
+
+The north edge holds ``core0`` to ``core3`` west to east, each in its quarter
+and in the order of the port table, on Metal4. The south edge holds lane 0,
+lane 1, command and address with ``ck_out`` in its middle, lane 2, lane 3 and
+lane 4, each centred in a sixth of the edge, on Metal4. Within a lane the
+order is DQ bits 0 to 3, ``dqs_out``, ``dqs_in``, ``dqs_oe``, ``dm_out``,
+``dq_oe``, then DQ bits 4 to 7. The east edge holds, north to south, the
+register port, ``clk_reg``, ``rst_reg_n``, ``clk_core`` at the middle of the
+edge, ``rst_core_n`` and the scan pins, on Metal3. Signals route on Metal1 to
+Metal5, and nothing of the block is on TopMetal2.
+
+Power grid
+----------
+
+============ ============ ============ ==============================================
+layer        width (um)   pitch (um)   use
+============ ============ ============ ==============================================
+Metal1       0.44         3.78         rails on every row
+Metal5       1.6          37.8         straps, VDD and VSS 17.3 um apart, crossing
+                                       every SRAM's Metal4 supply pins
+TopMetal1    2.2          50.4         straps and the block's supply pins
+============ ============ ============ ==============================================
+
+The Metal5 pitch is set by the SRAMs. Their ``VDD!`` pins cover only the 47 um
+of the macro next to its pin edge and ``VDDARRAY!`` the rest, so a pitch under
+47 um puts a strap of each supply over both. ``VDDARRAY!`` is joined to VDD.
+The block is one level, so the whole 3% static drop budget of each rail is its
+own, and the chip's grid must keep its share apart.
+
+Clock distribution
+------------------
+
+``clk_core`` enters at the middle of the east edge. A placed spine runs north
+and south in the east column, and one branch runs west along each band, so
+the farthest registers, at the west ends of the north and south bands, are
+about 0.7 mm along the spine and 2.2 mm along a branch from the pin.
+
+=================================================== ===========
+part                                                budget (ns)
+=================================================== ===========
+trunk, about 2.9 mm at 0.5 ns per mm                1.45
+leaf trees below the branch taps                    0.75
+derate, 5% of the above                             0.12
+reserve                                             0.38
+insertion delay, at most                            2.70
+=================================================== ===========
+
+The spine is not built yet. The stock tree of the first run gave 2.30 to 3.10
+ns of latency and 0.95 ns of skew at the slow corner (run 1), which is why the
+placed trunk is needed. Each lane's strobe tree (read gate, inverter, capture
+flops) stays local to its pins.
+
+Lane windows
+~~~~~~~~~~~~
+
+The write lanes are timed against their strobe clock, which is defined on the
+``clk_core`` edge that launches the data, so the designed offset of one core
+cycle drops out. With 0.4 ns at the pins and the clock uncertainty of 0.22 ns
+(setup) and 0.05 ns (hold), a lane's DQ, DM and enable outputs may reach their
+pins at most 0.18 ns after their strobe edge and 0.35 ns before it. Both come
+from flops beside the south edge, so the two paths must match in clock latency
+and in output wiring.
+
+On the read side DQ is valid 2.2 ns before and after each strobe edge at the
+pins. With the uncertainty, the strobe's delay from its pin to the capture
+flops, less the DQ delay from its pin to the same flops, must lie between
+-(1.98 ns less the flop's setup time) and +(2.15 ns less its hold time).
+
+Scan chains
+-----------
+
+Every flop is replaced by its scan twin in the floorplan stage, before the
+grid is built (``flow/scan_replace.tcl``), and 14 chains are stitched after
+global placement (``flow/scan_stitch.tcl``) in rows of 40 um walked east and
+west in turn. Chains 0 to 7 split the 7,180 ``clk_core`` flops into eight runs
+of about 900, chain 8 holds the 79 ``clk_reg`` flops and chains 9 to 13 the 78
+flops of each lane's strobe domain, inverted-strobe flops first. A chain that
+would end on a synchronizer's first stage ends on the nearest other flop.
+
+Timing modes
+------------
+
+``constraints/kulan_ddrc.sdc`` serves both modes, chosen by ``SIGNOFF_MODE``.
+The flow's own runs set ``FLOW_TIMING``, which leaves out the forwarded clocks,
+because the resizer stopped on an OpenSTA assertion while ``ck_out`` and
+``dqs_out`` were generated clocks on their ports, and leaves ``scan_enable``
+free with its setup cut, so that hold repair also covers the shift paths. The
+DRAM-side outputs are then plain ``clk_core`` outputs with the 4.5 ns that a
+command launch leaves before its ``ck_out`` window. The forwarded clocks and
+the lane windows are judged by sign-off alone.
+
+The four multicycle paths of the SDC (command phase, lane offset) rest on
+assertions of the testbench: the command outputs change only two core cycles
+before a ``ck_out`` rising edge, and in every lane ``dqs_out`` toggles exactly
+one core cycle after the data.

@@ -12,7 +12,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 SYNTH_INPUTS = design.json $(RTL_FILES) constraints/kulan_ddrc.sdc flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/scan_domains.tcl flow/scan_replace.tcl \
   flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/scan_domains.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = flow/scan_domains.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl
 CTS_INPUTS = flow/post_cts.tcl
 GRT_INPUTS = flow/global_route.tcl
 

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each run that decided something, with its record. Timing is at the slow
+corner with 5% derates and 220 ps of setup uncertainty; before the clock tree
+it uses ideal clocks. Hold before the tree is before hold repair. Area is the
+core. Overflow and DRC are blank where the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - core (mm2)
+     - cells placed
+   * - :doc:`run1_first_placement`
+     - LOOKAHEAD 2
+     - global route
+     - -0.139
+     - -0.627
+     - 0.031
+     - 0
+     -
+     - 3.12
+     - 52,033
+   * - :doc:`run2_lookahead_one`
+     - LOOKAHEAD 1
+     - placement
+     - -0.913
+     - -129.4
+     - -0.567
+     -
+     -
+     - not kept
+     - 46,116
+   * - :doc:`run3_enqueue_stage`
+     - enqueue stage
+     - placement
+     - -0.119
+     - -0.526
+     - -0.523
+     -
+     -
+     - 2.95
+     - 47,190
+   * - :doc:`run4_supply_connect`
+     - same as run 3
+     - placement
+     - -0.119
+     - -0.526
+     - -0.523
+     -
+     -
+     - 2.95
+     - 47,190
