@@ -26,7 +26,9 @@ their plusargs.
        closes itself on the fourth falling edge in the strobe domain. The core
        takes exactly four entries per lane and burst, and realigns all lanes
        at the burst's time-up, returning that line with ``rd_error``.
-     - bench ``test=gate``
+     - bench ``test=strobe`` (strobe delay swept across the window, a
+       missing pulse) and ``test=strobe_faults`` (gate just outside the
+       window, extra pulses)
    * - DR-2
      - A read accepted right after reset issues an ACTIVATE about 0.1 us
        later, before the DRAM's init sequence, and staggered refresh counts
@@ -35,8 +37,9 @@ their plusargs.
      - ``init_done`` gates every eligibility bit, refresh and refresh
        counting. Timing and gate registers are writable only before
        ``init_done``. The core reset clears the DRAM init state.
-     - bench ``test=reset_core`` (DRAM model rejects any command before its
-       init has finished)
+     - bench ``test=init`` and ``test=resets`` (requests in the first cycle
+       after reset; the DRAM model rejects any command before its init has
+       finished)
    * - DR-3
      - A queue is granted at most once in 5 tCK, so entries behind the head
        that only wait for it serve no function.
@@ -94,8 +97,8 @@ their plusargs.
      - high
      - Every burst is at least 5 tCK after the previous one, whatever its
        rank, so every read has its own preamble.
-     - bench ``test=gate`` and ``test=order`` (bus spacing checked by the DRAM
-       model)
+     - bench ``test=strobe`` and ``test=order`` (bus spacing checked by the
+       DRAM model in every run)
    * - R2-2
      - With a 4 tCK spacing inside a rank and 5 tCK across ranks, the rank
        that used the bus last is the only one eligible at the next decision
@@ -132,7 +135,7 @@ their plusargs.
      - high
      - The core drops each gate 18 cycles after it opened, and the edge count
        is cleared while the core holds the gate closed.
-     - bench ``test=gate`` (missing pulse, then a clean line)
+     - bench ``test=strobe`` (missing pulse, then a clean line)
    * - R3-1
      - Two cores stream writes to rank 0 and a third reads it. Every
        decision comes 5 tCK after a write, so the read never meets tWTR (8

@@ -117,11 +117,17 @@ as its order tag the accepted count of the opposite direction. It may issue
 only when the issued count of the opposite direction equals its tag, that
 is, once every older request of the other direction has issued. We compare
 for equality because the issued count cannot pass the tag while the entry
-waits. With 32 entries in SRAM, two in the window and two in the skid buffer,
-at most 36 requests of one direction are outstanding, well inside the 64 that
-the tag can count. A wrapping less-than compare would fail here (DR-4): after
-35 writes and a read of the last line, (2 - 35) mod 64 = 31 would let the read
-pass 33 older writes.
+waits. The queue holds 32 entries in SRAM and ``LOOKAHEAD`` in flops, and two
+more wait in the enqueue stage and two in the port's skid buffer, so at most
+40 requests of one direction can be outstanding, inside the 64 that the tag
+can count. Legal traffic stays far below that: a core has 16 read IDs and
+may not reuse one before its read returns, and its writes wait for line
+slots and data, so at most 16 reads and 12 writes of one core to one rank
+are ever outstanding. A wrapping less-than compare would still be wrong
+(DR-4): after 35 writes and a read of the last line, (2 - 35) mod 64 = 31
+would let the read pass 33 older writes. The Murphi message model checks the
+equality compare with queues larger than half the tag range, and the bench
+goes as deep as the ID and slot limits allow.
 
 The first ``LOOKAHEAD`` entries of each queue are held in flops and form its
 look-ahead window. The window is refilled in order from SRAM, one read per
