@@ -11,5 +11,4 @@ TNS -0.53 ns), and the floorplan check now passes::
     FLOORPLAN PASS
 
 Hold figures of the placed design (-0.52 ns) are with ideal clocks and
-before hold repair, which the flow does after the clock tree. The clock
-tree and global route were not run on this netlist.
+before hold repair, which the flow does after the clock tree (run 5).

@@ -59,3 +59,13 @@ core. Overflow and DRC are blank where the stage was not reached.
      -
      - 2.95
      - 47,190
+   * - :doc:`run5_global_route`
+     - same as run 3
+     - global route
+     - 0.004
+     - 0
+     - 0.030
+     - 0
+     -
+     - 2.95
+     - 50,348

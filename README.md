@@ -10,12 +10,13 @@ on a fifth lane, and each lane captures its read data on a gated strobe. The
 block is one flat level, `kulan_ddrc`, with eight `RM_IHPSG13_2P_256x32_c2_bm_bist`
 SRAMs.
 
-![Placed kulan_ddrc, run 4](runs/layout.png)
+![Placed kulan_ddrc (run 4): the eight SRAMs in four rows against the west edge, logic in the bands between them and in the east column](runs/layout.png)
 
-The design is **not signed off**. It is placed at full size, the clock tree,
-detailed routing and stream-out are still open, and `signoff run` has so far
-been run on the sources (lock, design, bench, mutants) and, as `--early`, on the
-placed database.
+The design is **not signed off**. It is placed and globally routed at full
+size; the designed clock tree, detailed routing and stream-out are still open.
+`signoff run` has so far been run on the sources (lock, design, bench,
+mutants) and, as `--early`, on the placed database. The block is one flat
+level, so no flat timing script across levels is needed.
 
 ## Targets
 
@@ -24,11 +25,11 @@ measured" means that no check has produced the figure yet.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | placed WNS -0.12 ns, TNS -0.53 ns, ideal clocks | run 4 |
+| clock, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | placed WNS -0.12 ns, TNS -0.53 ns with ideal clocks; WNS +0.004 ns after the stock tree and global route, flow timing without the forwarded clocks | runs 4, 5 |
 | burst interval, all ranks loaded, each mix | at most 20 core cycles | 20 (reads, writes, mixed) | bench |
 | read return, port ready | at most 11 core cycles | 7 (bypass), 10 (through the read-line SRAM) | bench |
-| clk_core insertion delay | at most 2.7 ns | not met: stock tree of run 1 gave 2.30 to 3.10 ns | run 1 |
-| clk_core skew | at most 0.6 ns | not met: 0.95 ns with the stock tree | run 1 |
+| clk_core insertion delay | at most 2.7 ns | not met: 2.22 to 3.08 ns with the stock tree (`scripts/clock_report.tcl`) | run 5 |
+| clk_core skew | at most 0.6 ns | not met: 0.86 ns between flops, 1.03 ns with the SRAM clock pins, stock tree | run 5 |
 | dqs_in tree skew | at most 0.5 ns | not measured | |
 | write lane spread, every corner | at most 0.8 ns | not measured | |
 | read capture (DQ valid 2.2 ns each side) | setup and hold met | not measured | |
@@ -52,8 +53,8 @@ Closed:
   all-ones start states.
 - Constraints for `func` and `shift`, and the flow through placement with a
   designed floorplan, power grid, scan replacement and 14 chains.
-- Placed timing within 5% of the period at the slow corner, and no global-route
-  overflow (run 1).
+- Placed timing within 5% of the period at the slow corner (run 4), and no
+  global-route overflow (run 5).
 
 Open:
 - Clock tree: the placed spine of the specification is not built, and the stock
