@@ -75,7 +75,9 @@ which no burst is granted although some oldest request is line-ready. A third
 counts the tCKs from a refresh falling due to its grant. Together they rule
 out deadlock and starvation.
 
-The model runs in two configurations:
+Both models use a look-ahead window of two entries, which covers the window
+rules. The RTL is built with ``LOOKAHEAD`` of 1, so every configuration also
+runs with a window of one. The model runs in two configurations:
 
 ========================= ================================================================
 configuration             contents
@@ -95,26 +97,36 @@ It fails if any run of the design fails or cannot run, and it also fails if a
 weakened rule does not break the property named for it. Every run below was
 made on the checked-in models.
 
-=============================== ====================== ============ =========
-run                             outcome                states       seconds
-=============================== ====================== ============ =========
-``ordering``                    passes                 2,361,588    28
-``ordering_tag_wrap``           passes                 790,873      3
-``issue``                       passes                 4,950,793    69
-``issue_port_stall``            passes                 12,546,398   129
-``weak_wrapping_compare``       fails as required      1,541        0
-``weak_steal``                  fails as required      75,364       0
-``weak_init_gate``              fails as required      63           0
-``weak_no_reservation``         fails as required      3,673,276    37
-``weak_reserve_before_grant``   fails as required      2,319,365    20
-``weak_last_slot``              fails as required      3,271,105    30
-``weak_turnaround``             fails as required      3,840,159    36
-``weak_write_to_read``          fails as required      155,446      1
-``weak_spacing``                fails as required      59,232       0
-=============================== ====================== ============ =========
+=========================================== ====================== ============ =========
+run                                         outcome                states       seconds
+=========================================== ====================== ============ =========
+``ordering``                                passes                 2,361,588    27
+``ordering_tag_wrap``                       passes                 790,873      3
+``ordering_lookahead_1``                    passes                 2,348,136    29
+``issue``                                   passes                 4,950,793    70
+``issue_port_stall``                        passes                 12,546,398   119
+``issue_lookahead_1``                       passes                 4,246,583    58
+``issue_port_stall_lookahead_1``            passes                 10,338,368   104
+``weak_wrapping_compare``                   fails as required      1,550        0
+``weak_steal``                              fails as required      193,187      1
+``weak_init_gate``                          fails as required      63           0
+``weak_no_reservation``                     fails as required      2,444,452    23
+``weak_reserve_before_grant``               fails as required      3,365,156    30
+``weak_last_slot``                          fails as required      5,678,079    46
+``weak_turnaround``                         fails as required      5,220,308    42
+``weak_write_to_read``                      fails as required      31,307       0
+``weak_spacing``                            fails as required      16,673       0
+``weak_reserve_before_grant_lookahead_1``   fails as required      2,884,273    28
+``weak_turnaround_lookahead_1``             fails as required      8,368,402    80
+=========================================== ====================== ============ =========
 
-Each C compile takes about 30 s, so the whole target takes about 15 minutes.
-The limits that the design meets, and that are the smallest that pass, are:
+For a failing run the state count is where the first counterexample was
+found. It varies from run to run because four threads search at once, and so
+does the counterexample itself. The case files keep the ones analysed below.
+Each C compile takes about 30 s, so the whole target takes about 22 minutes.
+The limits that the design meets with a window of two, and that are the
+smallest that pass, are below. The runs with a window of one pass the same
+limits, which we did not tighten for them.
 
 ================================================= ============ =====================
 property                                          ``issue``    ``issue_port_stall``
@@ -151,16 +163,16 @@ here and must be stated the same way in the specification.
   next tCK. When both ranks ask, the one not granted last goes first. The
   refresh grant does not move the round robin.
 * Eligibility predicts readiness for the ACTIVATE position of its own
-  direction (tCK T+1 for reads, T+3 for writes), which is why a bank can be
-  ready for a write one or two decisions before it is ready for a read.
+  direction (tCK T+1 for reads, T+3 for writes), so a bank becomes ready for
+  a write decision 2 tCK before it is ready for a read decision.
 * A burst may be granted in the tCK in which refresh falls due, because its
   bit was registered before. The REFRESH then waits for that burst's bank.
 
 Findings
 --------
 
-Three rules of the plan had to change before the models passed. Each case
-file below replays the sequence in ``tests/cases``.
+Three rules of the plan had to change before the models passed. The case
+files named here, in ``tests/cases``, replay each sequence.
 
 **Reservation before the grant.** If reservation looks at bank readiness
 before the grant, the core whose oldest write to bank 1 loses that bank in the
@@ -169,8 +181,17 @@ other core takes bank 1 again at every turn, and the other core even reserves
 bank 1 for itself when its own head waits. The oldest write is passed for
 ever (``model_reserve_after_grant.txt``, run ``weak_reserve_before_grant``).
 Without any reservation the same pattern appears with the window alone
-(``model_window_steal.txt``, run ``weak_no_reservation``). The specification
-must say that the granted bank counts as busy when reservations are made.
+(``model_window_steal.txt``, run ``weak_no_reservation``).
+
+The fault remains with a window of one (run
+``weak_reserve_before_grant_lookahead_1``). A bank is ready for a write
+decision 2 tCK before it is ready for a read decision, because the write's
+ACTIVATE comes 2 tCK later. Core 0 writes bank 2 again at the first decision
+at which the bank is ready for it, and in that decision core 1's read of bank
+2 is neither eligible nor, before the grant, waiting for a busy bank. It never
+reserves and waits for ever (``model_reserve_write_offset.txt``). The
+specification must say that the granted bank counts as busy when reservations
+are made.
 
 **A passing read takes the head's last slot.** With both read ports stalled,
 core 1's head read of bank 0 reserves that bank when core 0 is granted it.
@@ -180,7 +201,8 @@ read of bank 0 is never eligible and the bus stays idle while core 0 is ready
 (``model_read_slot.txt``, run ``weak_last_slot``). One stalled port thus
 blocks another core, which is what DR-5 rules out. The plan's argument that a
 reserving head cannot lose its readiness holds only against other cores. The
-specification must keep a slot for the head as in the decisions above.
+specification must keep a slot for the head as in the decisions above. With
+``LOOKAHEAD`` of 1 no read passes the head and the rule has no effect.
 
 **tWTR starves reads.** Core 0 writes to rank 0 every 5 tCK, alternating
 between banks 0 and 2, while core 1's read of bank 1 waits. Every write
@@ -189,7 +211,9 @@ never eligible at a decision (``model_turnaround.txt``, run
 ``weak_turnaround``). Bank reservation does not help, because the read's bank
 is ready. With only two banks the writer needs the read's bank every other
 time, and the reservation of that bank bounds the stream, so the run uses
-three. The specification must add the turnaround hold to the eligibility.
+three. The fault does not depend on the window (run
+``weak_turnaround_lookahead_1``). The specification must add the turnaround
+hold to the eligibility.
 
 The remaining runs confirm rules of the plan. Each one breaks its property as
 soon as the rule is weakened:
