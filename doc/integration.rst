@@ -3,9 +3,8 @@ Integration notes
 
 kulan_ddrc is one flat hard block. The chip places it with its requestor pins
 against the fabric on the north side, its DRAM pins against the pad ring on
-the south side, and its register, clock, reset and scan pins on the east side.
-This page lists what the chip must provide and what it gets. The behaviour at
-the pins is in the interface description (doc/interface.rst).
+the south side, and its register, clock, reset and scan pins on the east side. The behaviour at
+the pins is in "Interface of kulan_ddrc".
 
 Views
 -----
@@ -74,5 +73,5 @@ Bring-up
 Program TIMING0, TIMING1, GATE and EMRS, then write INIT_START and wait for
 STATUS.init_done. Requests may be sent before that and wait in the queues.
 GATE_OFFSET of each rank is chosen from the round trip between the ``ck_out``
-pin and the ``dqs_in`` pin, as the interface description shows. A burst of
+pin and the ``dqs_in`` pin, as "Interface of kulan_ddrc" shows under Read data and the read gate. A burst of
 STROBE_ERRORS after bring-up usually means a wrong offset.

@@ -2,10 +2,7 @@ Interface of kulan_ddrc
 =======================
 
 kulan_ddrc takes 32-byte line requests from four cores and serves them from a
-x40 low-power DDR SDRAM with four ranks. This page gives what can be seen at
-the ports and through the registers: the handshakes, the DRAM command and data
-timing, the register map, the init sequence, ordering, errors and resets. A
-testbench that follows it needs nothing else.
+x40 low-power DDR SDRAM with four ranks.
 
 Clock and tCK
 -------------

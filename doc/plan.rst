@@ -8,8 +8,7 @@ ranks and then cores, and runs close-page bursts on a x40 DLL-less low-power
 DDR SDRAM with four ranks. Every beat carries a SEC-DED check byte on a fifth
 lane. The block is one flat partition in IHP SG13G2 at 137.5 MHz, with eight
 two-port 256x32 SRAMs. What is seen at the ports and registers is given in
-the interface description (doc/interface.rst). This page explains how the
-block works inside and derives its sizes, budgets and floorplan.
+"Interface of kulan_ddrc".
 
 Clock arithmetic
 ----------------
@@ -276,7 +275,7 @@ Refresh and init
 ----------------
 
 Nothing is issued, refresh included, before ``init_done``. The init sequence
-runs in the command block (see the interface description) and uses all ranks
+runs in the command block ("Interface of kulan_ddrc", Init sequence) and uses all ranks
 at once. When it ends, rank r's refresh counter starts at (r + 1) x tREFI / 4,
 so the four ranks refresh at evenly spread times. A rank with refresh due
 offers no new burst, waits for its banks to go idle, and requests the next

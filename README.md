@@ -44,8 +44,8 @@ measured" means that no check has produced the figure yet.
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/plan.rst`), interface description (`doc/interface.rst`),
-  review table (`doc/design_review.rst`) and integration notes.
+- Specification, interface description, review table, model description
+  and integration notes (all in `doc/`).
 - Full RTL, with `LOOKAHEAD` 1 (the value that brings the placed count nearest
   31,000; see the specification).
 - Self-checking testbench of twelve runs with a DRAM model, a reference model
