@@ -2,7 +2,7 @@
 
 CONFIG := signoff/kulan_ddrc.toml
 
-.PHONY: all ci test bench early check-floorplan model signoff clean
+.PHONY: all ci test bench early check-floorplan reset-x reset-x-fault model signoff clean
 
 all: place
 
@@ -25,6 +25,14 @@ early: place
 
 check-floorplan: place
 	$(FLOOR_CHECK)
+
+# Four-state simulation: no control output unknown after reset, and the check
+# fails on an RTL copy whose CKE register has lost its reset
+reset-x:
+	scripts/reset_x.sh
+
+reset-x-fault:
+	! scripts/reset_x.sh tests/cases/reset_x_bad/cke_reset_lost.patch
 
 # Full sign-off of the latest flow results; routing and stream-out are not
 # part of the flow yet, so the layout and deck checks fail until they are

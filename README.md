@@ -55,6 +55,9 @@ Closed:
   designed floorplan, power grid, scan replacement and 14 chains.
 - Placed timing within 5% of the period at the slow corner (run 4), and no
   global-route overflow (run 5).
+- Four-state reset simulation in Icarus: no control output is unknown after
+  reset (`make reset-x`), and the check fails on an RTL copy whose CKE
+  register has lost its reset (`make reset-x-fault`). Both run in CI.
 
 Open:
 - Clock tree: the placed spine of the specification is not built, and the stock
@@ -62,8 +65,8 @@ Open:
 - Detailed routing, antennas, fill, GDS, LEF, Liberty and SPEF views, and the
   full `signoff run` in both modes; DRC and LVS.
 - Coverage in CI and RTL freeze.
-- Scan shift simulation, the four-state reset simulation in Icarus, and the
-  scripts for insertion, skew, lane spread and capture slack.
+- Scan shift simulation, and the checking scripts for insertion, skew, lane
+  spread and capture slack (`scripts/clock_report.tcl` only reports).
 - Mutants that survive the bench, each looked at and none caught by a test
   through the ports: `register_port.v:109` and `:134` (the held request fields
   are stable whenever the core samples them), `read_control.v:138` (the
@@ -95,7 +98,7 @@ Open:
 The project needs the installed `signoff` command (the sign-off of this
 project; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the IHP
 SG13G2 platform, Yosys, OpenROAD, Verilator and, for `make model`, the Debian
-package `rumur`.
+package `rumur`. The reset check uses Icarus Verilog.
 
 | command | does |
 |---|---|
@@ -104,6 +107,7 @@ package `rumur`.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt` | the flow, each stage rerun when the content of its inputs changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `make reset-x`, `make reset-x-fault` | four-state reset simulation, and its fault case |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | the full `signoff run` on the latest flow results |
 
