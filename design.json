@@ -59,7 +59,9 @@
       "tb/kulan_ddrc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",

@@ -146,6 +146,7 @@ module core_driver
           if (data_word == 4) begin
             void'(data_queue.pop_front());
             data_word = 0;
+            scoreboard.write_data_taken(CORE);
           end
         end
       end

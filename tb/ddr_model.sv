@@ -66,6 +66,7 @@ module ddr_model
   longint tck;
   longint cycle;
   longint init_step_tck;
+  longint ready_tck;
   bit init_late_reported;
 
   bit bank_active [RANKS][BANKS];
@@ -305,9 +306,13 @@ module ddr_model
     // At least tMRD + 1 NOPs follow EMRS; staggered refresh counts from there
     if (init_state == INIT_WAIT_DONE && tck >= init_step_tck + t.tmrd + 2) begin
       init_state = INIT_READY;
+      ready_tck = tck;
       for (int r = 0; r < RANKS; r++)
         rank_refresh_due[r] = tck + ((r + 1)*t.trefi)/4 + 16;
+      scoreboard.init_finished();
     end
+    if (init_state == INIT_READY)
+      scoreboard.check_idle_heads();
     if (init_state != INIT_READY && init_state != INIT_WAIT_DONE && !init_late_reported &&
         tck > init_step_tck + step_gap(init_state) + 1) begin
       fail("init", $sformatf("next init step missing %0d tCK after the previous one (state %s)",

@@ -602,6 +602,258 @@ module kulan_ddrc_tb;
     wait_cycles(400);
     read_ready_mode[2] = READY_ALWAYS;
     wait_drained(4'hF, "reads held by a stalled port");
+
+    replay_cases();
+  endtask
+
+  // Counterexamples of the issue and ordering models, replayed at the ports
+  typedef struct {
+    bit stall;
+    int core;
+    int rank;
+    int bank;
+    int line;
+    bit write;
+    int tck;
+  } case_step_t;
+
+  case_step_t case_steps [$];
+  string case_comment;
+
+  // Decimal field of a case line. %d would also take x and z digits.
+  function automatic bit case_number(string word, output int value);
+    value = word.atoi();
+    if (word.len() == 0 || word == "-")
+      return 1'b0;
+    for (int i = 0; i < word.len(); i++)
+      if (!(word[i] >= "0" && word[i] <= "9") && !(i == 0 && word[i] == "-"))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Words of a line split at blanks. Verilator's $sscanf returns -1 on a short line instead of the
+  // count of fields read, so the count comes from here.
+  function automatic void split_words(string text, output string words [$]);
+    string word;
+    words.delete();
+    word = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == " " || text[i] == "\t") begin
+        if (word.len() != 0)
+          words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(text[i])};
+      end
+    end
+  endfunction
+
+  // One request or stall per line after the comments; anything else fails the case
+  function automatic bit read_case(string path);
+    int file;
+    int number;
+    bit valid;
+    string text;
+    string field [$];
+    case_step_t step;
+    case_steps.delete();
+    case_comment = "";
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail("replay", $sformatf("cannot open %s", path));
+      return 1'b0;
+    end
+    number = 0;
+    while ($fgets(text, file) > 0) begin
+      number++;
+      while (text.len() > 0 && (text[text.len() - 1] == "\n" || text[text.len() - 1] == "\r"))
+        text = text.substr(0, text.len() - 2);
+      split_words(text, field);
+      if (field.size() == 0)
+        continue;
+      if (field[0][0] == "#") begin
+        if (case_comment == "")
+          case_comment = text.substr(2, text.len() - 1);
+        continue;
+      end
+      step = '{default: 0};
+      if (field[0] == "stall") begin
+        step.stall = 1'b1;
+        valid = field.size() == 3 && case_number(field[1], step.core) && case_number(field[2], step.tck) &&
+                step.core >= 0 && step.core < CORES;
+      end else begin
+        step.write = field.size() > 4 && field[4] == "write";
+        valid = field.size() == 6 && case_number(field[0], step.core) && case_number(field[1], step.rank) &&
+                case_number(field[2], step.bank) && case_number(field[3], step.line) &&
+                case_number(field[5], step.tck) && (field[4] == "read" || field[4] == "write") &&
+                step.core >= 0 && step.core < CORES && step.rank >= 0 && step.rank < RANKS &&
+                step.bank >= 0 && step.bank < BANKS && step.line >= 0 && step.line < 128;
+      end
+      if (!valid) begin
+        fail("replay", $sformatf("%s line %0d is no request: %s", path, number, text));
+        $fclose(file);
+        return 1'b0;
+      end
+      case_steps.push_back(step);
+    end
+    $fclose(file);
+
+    // Lines are private to a core, so that the reference model knows the expected data
+    foreach (case_steps[i])
+      foreach (case_steps[j])
+        if (!case_steps[i].stall && !case_steps[j].stall && case_steps[i].core != case_steps[j].core &&
+            case_steps[i].rank == case_steps[j].rank && case_steps[i].bank == case_steps[j].bank &&
+            case_steps[i].line == case_steps[j].line) begin
+          fail("replay", $sformatf("%s: line %0d of rank %0d bank %0d is used by two cores", path,
+               case_steps[i].line, case_steps[i].rank, case_steps[i].bank));
+          return 1'b0;
+        end
+    if (case_steps.size() == 0) begin
+      fail("replay", $sformatf("%s holds no request", path));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Each case line gets its own row, and each replay of a case its own column
+  function automatic line_key_t case_key(int number, int shift, case_step_t step);
+    line_key_t key;
+    key.rank = 2'(step.rank + shift);
+    key.bank = 2'(step.bank);
+    key.row = private_row((step.core + shift) % CORES, stimulus::epoch, 7'(step.line));
+    key.column = 6'(2*number + shift);
+    return key;
+  endfunction
+
+  function automatic void queue_init_start();
+    init_start_written = 1'b1;
+    queue_write(REG_CONTROL, 32'h1);
+  endfunction
+
+  // Lists that can still reach the bus: all but those whose oldest request is a read of a stalled
+  // port with every line slot of its rank full
+  function automatic int lists_issuable(bit [3:0] stalled);
+    int count;
+    int list;
+    count = 0;
+    for (int c = 0; c < CORES; c++) begin
+      for (int r = 0; r < RANKS; r++) begin
+        list = c*RANKS + r;
+        if (scoreboard.order_list[list].size() != 0 &&
+            !(stalled[c] && !scoreboard.order_list[list][0].write && scoreboard.lines_held[list] >= READ_SLOTS))
+          count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // The case starts from a core reset. The cases expect the round robins to serve core 0 and rank 0
+  // first, which the interface leaves open, so each case runs as written and with its cores and
+  // ranks renumbered one up (shift 1). Requests with a negative tCK are offered before INIT_START,
+  // the others at their tCK after the DRAM model finished init. Each request waits for the one
+  // before it in the file to be accepted. If that takes 40 cycles before init, the queues are full
+  // and init is started to let them drain.
+  task automatic replay_case(int number, int shift, string name);
+    case_step_t step;
+    int core;
+    bit [3:0] stalled;
+    bit init_queued;
+    int errors_before;
+    int accepted;
+    int waited;
+    int previous_tck;
+
+    errors_before = error_count;
+    assert_core_reset();
+    wait_cycles(20);
+    release_core(1'b0);
+    for (int c = 0; c < CORES; c++)
+      read_ready_mode[c] = READY_ALWAYS;
+    if (!read_case({"tests/cases/", name, ".txt"}))
+      return;
+    note($sformatf("case %s, shift %0d: %s", name, shift, case_comment));
+    register_plan::program_timing(register_plan::standard_timing());
+    registers_done();
+    scoreboard.head_wait_max = 0;
+
+    stalled = '0;
+    init_queued = 1'b0;
+    previous_tck = case_steps[0].tck;
+    foreach (case_steps[i]) begin
+      step = case_steps[i];
+      if (step.tck < 0) begin
+        wait_cycles(4*(step.tck - previous_tck));
+      end else begin
+        if (!init_queued)
+          queue_init_start();
+        init_queued = 1'b1;
+        waited = 0;
+        while (u_dram.init_state != u_dram.INIT_READY || u_dram.tck < u_dram.ready_tck + step.tck) begin
+          @(posedge clk_core);
+          waited++;
+          if (waited > 4*step.tck + 4000) begin
+            fail("replay", $sformatf("%s: tCK %0d after init not reached", name, step.tck));
+            return;
+          end
+        end
+      end
+      previous_tck = step.tck;
+
+      core = (step.core + shift) % CORES;
+      if (step.stall) begin
+        read_ready_mode[core] = READY_STALLED;
+        stalled[core] = 1'b1;
+        continue;
+      end
+      accepted = requests_accepted[core];
+      stimulus::push(core, step.write, case_key(number, shift, step));
+      waited = 0;
+      while (requests_accepted[core] == accepted) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited == 40 && !init_queued) begin
+          queue_init_start();
+          init_queued = 1'b1;
+        end
+        if (waited > 8000) begin
+          fail("replay", $sformatf("%s: request %0d not accepted in %0d core cycles", name, i, waited));
+          return;
+        end
+      end
+    end
+    if (!init_queued)
+      queue_init_start();
+    wait_init_done();
+
+    // A stalled port resumes once everything else has reached the bus
+    if (stalled != 0) begin
+      waited = 0;
+      while (lists_issuable(stalled) != 0 && waited < 4000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (waited == 4000)
+        fail("replay", $sformatf("%s: %0d cores and ranks still hold requests that could issue with ports stalled",
+             name, lists_issuable(stalled)));
+      wait_cycles(100);
+      for (int c = 0; c < CORES; c++)
+        if (stalled[c])
+          read_ready_mode[c] = READY_ALWAYS;
+    end
+    wait_drained(4'hF, name);
+    note($sformatf("case %s, shift %0d: %0d failures, longest wait of a line-ready oldest request %0d bursts of its rank",
+         name, shift, error_count - errors_before, scoreboard.head_wait_max));
+  endtask
+
+  task automatic replay_cases();
+    string names [11] = '{"model_bank_steal", "model_bus_spacing", "model_init_gate", "model_read_slot",
+                          "model_reserve_after_grant", "model_reserve_write_offset", "model_tag_wrap_read",
+                          "model_tag_wrap_write", "model_turnaround", "model_window_steal", "model_write_to_read"};
+    scoreboard.head_wait_bound = 12;
+    foreach (names[i])
+      for (int shift = 0; shift < 2; shift++)
+        replay_case(i, shift, names[i]);
+    scoreboard.head_wait_bound = 0;
   endtask
 
   // Requests before init and from the first cycle after reset; the init sequence itself

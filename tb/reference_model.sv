@@ -6,6 +6,7 @@ package reference_model_pkg;
   localparam int MATURE_CYCLES = 40;
   localparam int READ_RETURN_LIMIT = 11;
   localparam int LOADED_PENDING = 4;
+  localparam int READ_SLOTS = 4;
 
   typedef struct packed {
     line_key_t  key;
@@ -21,11 +22,14 @@ package reference_model_pkg;
     longint     accepted_cycle;
   } outstanding_t;
 
+  // A write is line-ready once its last data word is taken, a read from its acceptance
   typedef struct packed {
     bit         write;
     line_key_t  key;
     bit [255:0] data;
     longint     accepted_cycle;
+    longint     ready_cycle;
+    int         serial;
   } order_entry_t;
 
   typedef struct packed {
@@ -91,6 +95,23 @@ package reference_model_pkg;
     int oldest_wait;
     int oldest_wait_max;
 
+    // Bursts of its rank that the oldest request of each core and rank lets pass while it is
+    // line-ready, and the core cycles without a burst of that rank meanwhile
+    int head_wait_bound;
+    int head_wait [CORES*RANKS];
+    int head_wait_max;
+    bit head_idle_reported [CORES*RANKS];
+    longint rank_burst_cycle [RANKS];
+
+    // Read lines of each core and rank that were read on the bus and not yet taken by the port
+    int lines_held [CORES*RANKS];
+    longint slot_free_cycle [CORES*RANKS];
+
+    // Writes of each core waiting for their data, as order list and serial (list -1 for a shared line)
+    int data_waiting_list [CORES][$];
+    int data_waiting_serial [CORES][$];
+    int next_serial;
+
     int read_return_max = -1;
     int read_return_count;
 
@@ -148,10 +169,15 @@ package reference_model_pkg;
         entry.key = key;
         entry.data = data;
         entry.accepted_cycle = core_cycle;
+        entry.ready_cycle = -1;
+        entry.serial = next_serial;
         order_list[core*RANKS + key.rank].push_back(entry);
         if (order_list[core*RANKS + key.rank].size() > deepest_write)
           deepest_write = order_list[core*RANKS + key.rank].size();
       end
+      data_waiting_list[core].push_back(is_shared(key) ? -1 : core*RANKS + key.rank);
+      data_waiting_serial[core].push_back(next_serial);
+      next_serial++;
       count_accept(key, core);
     endfunction
 
@@ -175,11 +201,28 @@ package reference_model_pkg;
         entry.key = key;
         entry.data = '0;
         entry.accepted_cycle = core_cycle;
+        entry.ready_cycle = core_cycle;
+        entry.serial = next_serial++;
         order_list[core*RANKS + key.rank].push_back(entry);
         if (order_list[core*RANKS + key.rank].size() - 1 > deepest_read)
           deepest_read = order_list[core*RANKS + key.rank].size() - 1;
       end
       count_accept(key, core);
+    endfunction
+
+    // The port took the last data word of the core's oldest write still waiting for data
+    function void write_data_taken(int core);
+      int list;
+      int serial;
+      if (data_waiting_list[core].size() == 0)
+        return;
+      list = data_waiting_list[core].pop_front();
+      serial = data_waiting_serial[core].pop_front();
+      if (list < 0)
+        return;
+      foreach (order_list[list][i])
+        if (order_list[list][i].serial == serial)
+          order_list[list][i].ready_cycle = core_cycle;
     endfunction
 
     function bit id_outstanding(int core, int id);
@@ -194,20 +237,74 @@ package reference_model_pkg;
       return count;
     endfunction
 
+    // Cycle from which the oldest request of a core and rank counts as line-ready in the
+    // scheduler, or -1. A freed read slot also needs time to reach it.
+    function longint head_ready_cycle(int list);
+      order_entry_t head;
+      longint since;
+      if (order_list[list].size() == 0)
+        return -1;
+      head = order_list[list][0];
+      if (head.ready_cycle < 0)
+        return -1;
+      since = head.ready_cycle;
+      if (!head.write) begin
+        if (lines_held[list] >= READ_SLOTS)
+          return -1;
+        if (slot_free_cycle[list] > since)
+          since = slot_free_cycle[list];
+      end
+      return since + MATURE_CYCLES;
+    endfunction
+
+    function bit head_ready(int list);
+      longint since;
+      since = head_ready_cycle(list);
+      return since >= 0 && since <= core_cycle;
+    endfunction
+
+    function void init_finished();
+      for (int r = 0; r < RANKS; r++)
+        rank_burst_cycle[r] = core_cycle;
+    endfunction
+
+    // A line-ready oldest request must not see its rank idle for as long as its bound of bursts takes
+    function void check_idle_heads();
+      longint since;
+      if (head_wait_bound == 0)
+        return;
+      for (int list = 0; list < CORES*RANKS; list++) begin
+        if (head_idle_reported[list] || !head_ready(list))
+          continue;
+        since = head_ready_cycle(list);
+        if (rank_burst_cycle[list % RANKS] > since)
+          since = rank_burst_cycle[list % RANKS];
+        if (core_cycle - since > 20*head_wait_bound) begin
+          fail("fairness", $sformatf("core %0d request to %s line-ready as its oldest with no burst of rank %0d for %0d core cycles",
+               list / RANKS, key_text(order_list[list][0].key), list % RANKS, 20*head_wait_bound));
+          head_idle_reported[list] = 1'b1;
+        end
+      end
+    endfunction
+
     // Bus events from the DRAM model
     function void burst_issued(line_key_t key, bit write, longint slot_tck);
       int core;
       int list;
       int found;
+      int head_issued;
       bit loaded;
       bit oldest_issued;
       bursts_seen++;
       oldest_issued = 1'b0;
+      head_issued = -1;
       core = is_shared(key) ? -1 : owner_of(key);
 
       // Acceptance order per core and rank
       if (core >= 0) begin
         list = core*RANKS + key.rank;
+        if (!write)
+          lines_held[list]++;
         found = -1;
         for (int i = 0; i < order_list[list].size(); i++) begin
           if (order_list[list][i].key == key && order_list[list][i].write == write) begin
@@ -231,6 +328,8 @@ package reference_model_pkg;
           if (write)
             write_expect.push_back('{key: key, known: 1'b1, data: order_list[list][found].data});
           oldest_issued = found == 0 && core == oldest_wait_core && key.rank == oldest_wait_rank;
+          if (found == 0)
+            head_issued = list;
           order_list[list].delete(found);
         end
       end else if (write) begin
@@ -297,6 +396,25 @@ package reference_model_pkg;
                  oldest_wait_core, key_text(order_list[list][0].key), oldest_wait_bound, oldest_wait_rank));
         end
       end
+
+      // Oldest request of every core on this rank
+      if (head_wait_bound > 0) begin
+        for (int c = 0; c < CORES; c++) begin
+          list = c*RANKS + key.rank;
+          if (list == head_issued) begin
+            head_wait[list] = 0;
+            head_idle_reported[list] = 1'b0;
+          end else if (head_ready(list)) begin
+            head_wait[list]++;
+            if (head_wait[list] > head_wait_max)
+              head_wait_max = head_wait[list];
+            if (head_wait[list] == head_wait_bound)
+              fail("fairness", $sformatf("core %0d request to %s waited %0d bursts of rank %0d as its line-ready oldest request",
+                   c, key_text(order_list[list][0].key), head_wait_bound, key.rank));
+          end
+        end
+      end
+      rank_burst_cycle[key.rank] = core_cycle;
 
       rank_issued[key.rank]++;
       if (core >= 0)
@@ -401,6 +519,12 @@ package reference_model_pkg;
              core, id, key_text(read.key)));
         return;
       end
+      if (!is_shared(read.key)) begin
+        lines_held[core*RANKS + read.key.rank]--;
+        if (lines_held[core*RANKS + read.key.rank] == READ_SLOTS - 1)
+          slot_free_cycle[core*RANKS + read.key.rank] = core_cycle;
+      end
+
       // A core's lines return in the order of their bursts
       for (int i = 0; i < found; i++)
         if (!is_shared(read_bursts[i].key) && owner_of(read_bursts[i].key) == core)
@@ -477,8 +601,13 @@ package reference_model_pkg;
     function void core_reset();
       for (int i = 0; i < CORES*IDS; i++)
         outstanding[i].valid = 1'b0;
-      for (int i = 0; i < CORES*RANKS; i++)
+      for (int i = 0; i < CORES*RANKS; i++) begin
         order_list[i].delete();
+        head_wait[i] = 0;
+        head_idle_reported[i] = 1'b0;
+        lines_held[i] = 0;
+        slot_free_cycle[i] = 0;
+      end
       write_expect.delete();
       read_bursts.delete();
       shared_unissued.delete();
@@ -487,8 +616,11 @@ package reference_model_pkg;
         rank_mature[r] = 0;
         rank_issued[r] = 0;
         rank_wait[r] = 0;
+        rank_burst_cycle[r] = 0;
       end
       for (int c = 0; c < CORES; c++) begin
+        data_waiting_list[c].delete();
+        data_waiting_serial[c].delete();
         core_accepts[c].delete();
         core_mature[c] = 0;
         core_issued[c] = 0;
