@@ -167,3 +167,16 @@ their plusargs.
      - low
      - None yet. Listed as open.
      - not covered
+   * - R3-5
+     - Reservations taken only by cores whose bank was busy before the grant,
+       from ok bits that had already moved on to the next tCK, never reserve
+       for the core that lost the bank in that very grant. With a writer on
+       the bank (ready for writes 2 tCK before reads) or a winner that wins
+       twice in a row, the waiting core is passed for ever (115 bursts in the
+       bench before the fix).
+     - high
+     - States are sampled in the decision cycle; a core counts as passed over
+       when the round robin went past it, when the winner wins twice in a
+       row, and when the winner issued a younger entry of its window.
+     - bench ``test=fairness``; the model cases replayed in ``test=order``;
+       Murphi model of the issue pipeline
