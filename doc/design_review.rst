@@ -180,3 +180,15 @@ their plusargs.
        row, and when the winner issued a younger entry of its window.
      - bench ``test=fairness``; the model cases replayed in ``test=order``;
        Murphi model of the issue pipeline
+   * - R3-6
+     - With a look-ahead window of two and read ports that stop and resume,
+       a core's younger reads can use up its read slots while its head read
+       waits for its bank. The head is then not ready, its reservation ends,
+       and it is passed more often than the model's bound (the Murphi run
+       ``issue_port_stall`` with a window of two).
+     - low
+     - None in the RTL, which is built with ``LOOKAHEAD`` 1, where no read
+       passes the head and the same model run passes. Raising ``LOOKAHEAD``
+       needs a fix first. Listed as open.
+     - Murphi model of the issue pipeline (``issue_port_stall``, failing, and
+       ``issue_port_stall_lookahead_1``, passing)

@@ -2,13 +2,14 @@ Models of ordering and issue
 ============================
 
 Ordering across directions and the DRAM command rules are the main job of
-``kulan_ddrc``, so we check both in Murphi before the scheduler RTL is written.
+``kulan_ddrc``, so we check both in Murphi.
 There are two models, each at the smallest size at which requests collide.
 ``model/ordering.m`` works at the level of messages: cores send requests, the
 controller queues them with order tags and issues them, and a DRAM holds line
 data and rejects any command that its state does not expect. ``model/issue.m``
 is the issue pipeline, one step per tCK, with the eligibility registers, the
-round robin, the bank timers, tWTR, reservation and refresh. Both run with
+round robin, the bank timers, tWTR, bank reservation, the write hold and
+refresh, following the rules of ``rank_engine`` and ``queue_window``. Both run with
 rumur (Debian package ``rumur``).
 
 Message model
@@ -68,6 +69,32 @@ these timings, and that data slots never overlap and always have a free tCK
 between them. The checker also asserts the acceptance order across directions
 and that no entry passes an older one to the same bank.
 
+Each rank keeps the bank reservations and the write hold of the RTL. At a
+burst grant of a rank, a core is passed over if it lies strictly between the
+core granted last on that rank and the winner in round-robin order (every
+other core if the winner wins twice in a row), and the winner is passed over
+when it issues an entry other than its head. A core's head is the oldest
+entry of its order-ready queue on the rank, and it is ready when its tag and
+line allow it. The claims use the heads as they were in the decision tCK,
+from the same state as the eligibility bits:
+
+* a passed-over core whose ready head waits for its bank timer reserves that
+  bank if no core holds it, unless the write hold is set and its head is a
+  write;
+* a passed-over core whose ready head is a read waiting for tWTR sets the
+  rank's write hold if none is set;
+* when several cores claim, the first after the winner in round-robin order
+  wins.
+
+A reservation ends when its owner is granted a burst to that bank, or in any
+tCK in which the owner's head is not ready. The write hold ends when its
+holder is granted a read on the rank, or in any tCK in which the holder's
+head is not ready or is a write. A bank reserved by another core is not
+eligible, and while the write hold is set a write is eligible only to a
+reserved bank. A core that owns a reservation or the write hold offers only
+its head. The model has two cores, for which the passed-over set and the
+round-robin order reduce to comparisons with the winner and the last core.
+
 Starvation is measured in bursts. A watched request, the oldest of its core
 and rank, counts the bursts granted to anyone else while it is line-ready and
 its rank has no refresh due or in tRFC. A second counter holds the tCKs in
@@ -95,68 +122,75 @@ Results
 ``cc -std=gnu11 -O2 -mcx16`` and runs it, with a limit of five minutes per run.
 It fails if any run of the design fails or cannot run, and it also fails if a
 weakened rule does not break the property named for it. Every run below was
-made on the checked-in models.
+made on the checked-in models with ``make -k model``, which took 23 minutes.
+The run ``issue_port_stall_head_slot`` was repeated alone after its limit
+was raised to 7, and its line shows that repeat.
 
-=========================================== ====================== ============ =========
-run                                         outcome                states       seconds
-=========================================== ====================== ============ =========
-``ordering``                                passes                 2,361,588    27
-``ordering_tag_wrap``                       passes                 790,873      3
-``ordering_lookahead_1``                    passes                 2,348,136    29
-``issue``                                   passes                 4,950,793    70
-``issue_port_stall``                        passes                 12,546,398   119
-``issue_lookahead_1``                       passes                 4,246,583    58
-``issue_port_stall_lookahead_1``            passes                 10,338,368   104
-``weak_wrapping_compare``                   fails as required      1,550        0
-``weak_steal``                              fails as required      193,187      1
-``weak_init_gate``                          fails as required      63           0
-``weak_no_reservation``                     fails as required      2,444,452    23
-``weak_reserve_before_grant``               fails as required      3,365,156    30
-``weak_last_slot``                          fails as required      5,678,079    46
-``weak_turnaround``                         fails as required      5,220,308    42
-``weak_write_to_read``                      fails as required      31,307       0
-``weak_spacing``                            fails as required      16,673       0
-``weak_reserve_before_grant_lookahead_1``   fails as required      2,884,273    28
-``weak_turnaround_lookahead_1``             fails as required      8,368,402    80
-=========================================== ====================== ============ =========
+============================================ ====================== ============ =========
+run                                          outcome                states       seconds
+============================================ ====================== ============ =========
+``ordering``                                 passes                 2,361,588    27
+``ordering_tag_wrap``                        passes                 790,873      2
+``ordering_lookahead_1``                     passes                 2,348,136    27
+``issue``                                    passes                 5,078,607    87
+``issue_port_stall``                         **fails**              7,281,126    95
+``issue_lookahead_1``                        passes                 4,631,193    86
+``issue_port_stall_lookahead_1``             passes                 11,214,768   139
+``issue_port_stall_head_slot``               passes                 13,186,925   173
+``weak_wrapping_compare``                    fails as required      823          0
+``weak_steal``                               fails as required      97,551       0
+``weak_init_gate``                           fails as required      64           0
+``weak_winner_not_passed``                   fails as required      5,165,913    74
+``weak_write_to_read``                       fails as required      11,691       1
+``weak_spacing``                             fails as required      132,389      2
+``weak_no_reservation_lookahead_1``          fails as required      1,631,929    19
+``weak_late_sample_lookahead_1``             fails as required      2,780,218    38
+``weak_no_write_hold_lookahead_1``           fails as required      3,380,409    39
+============================================ ====================== ============ =========
+
+So ``make model`` fails, on ``issue_port_stall`` alone. With ``LOOKAHEAD`` of
+1, as the RTL is built, every run of the rules passes. With a window of two
+the rules starve a head read behind a slow port (see Findings), and the run
+``issue_port_stall_head_slot`` shows that the rule of keeping a read slot for
+the head removes the fault.
 
 For a failing run the state count is where the first counterexample was
 found. It varies from run to run because four threads search at once, and so
-does the counterexample itself. The case files keep the ones analysed below.
-Each C compile takes about 30 s, so the whole target takes about 22 minutes.
-The limits that the design meets with a window of two, and that are the
-smallest that pass, are below. The runs with a window of one pass the same
-limits, which we did not tighten for them.
+does the counterexample itself. The case file of the finding below keeps the
+one analysed, from a run with a limit of 12. Each C compile takes about 30 s.
+The limits that the design meets are below. Only the port-stall limit with
+the head-slot rule was searched again. The others are the limits of the
+earlier rules, which the RTL rules still meet.
 
-================================================= ============ =====================
-property                                          ``issue``    ``issue_port_stall``
-================================================= ============ =====================
-bursts passing a line-ready oldest request        8            5
-tCKs without a burst while a request is ready     9            9 (not tightened)
-tCKs from refresh due to its grant                12           12 (not tightened)
-================================================= ============ =====================
+=============================================== ============ ======================
+property                                        ``issue``    ``issue_port_stall``
+=============================================== ============ ======================
+bursts passing a line-ready oldest request      8            5 (window of one), 7
+                                                             (head-slot rule)
+tCKs without a burst while a request is ready   9            9 (not tightened)
+tCKs from refresh due to its grant              12           12 (not tightened)
+=============================================== ============ ======================
 
-The 9 tCK are a write followed by a read of the same bank (the read's
-decision comes 10 tCK after the write's). A refresh is granted at most 12 tCK
-after it falls due and its REFRESH follows in the next tCK, so the rank gets
-it within 13 tCK, inside the 16 tCK that the interface allows.
+The head-slot run fails at 6 bursts (10,467,485 states, 127 s) and passes at
+7, 8 and 12. The 9 tCK are a write followed by a read of the same bank (the
+read's decision comes 10 tCK after the write's). A refresh is granted at
+most 12 tCK after it falls due and its REFRESH follows in the next tCK, so the
+rank gets it within 13 tCK, inside the 16 tCK that the interface allows.
 
 Decisions
 ---------
 
-These are the points where the plan left a choice. Each is modelled as stated
-here and must be stated the same way in the specification.
+These are the points of timing and order that the plan does not spell out.
+The model follows ``rank_engine`` and ``queue_window`` in each, and the
+specification must state them the same way.
 
-* Reservation looks at bank readiness after the grant, so the bank just
-  granted counts as busy. A core whose oldest request lost its bank in this
-  very grant reserves it at once.
-* A read in the look-ahead window may pass the head only while a second read
-  slot of its core and rank is free. The head therefore keeps its slot, and a
-  reservation is never held by a request that has lost its line readiness.
-* While another core's order-ready, line-ready read on a rank waits only for
-  tWTR (its bank is ready and not reserved by someone else), that rank offers
-  no write of the other cores. We call this the turnaround hold. It needs no
-  state of its own.
+* Claims use the heads of the decision tCK. A head whose bank was ready in
+  that tCK does not claim it, even when the winner takes that bank in the
+  same grant. It claims at a later grant at which it is passed over while
+  the bank is busy.
+* A read in the look-ahead window may take the last free read slot of its
+  core and rank. The head then stops being ready, and a reservation that
+  its core claimed in the same grant ends at once.
 * Reservation ignores rank-wide conditions (refresh, tWTR). They hold up every
   core of the rank alike.
 * A REFRESH is granted in a decision tCK without a burst and goes out in the
@@ -171,71 +205,64 @@ here and must be stated the same way in the specification.
 Findings
 --------
 
-Three rules of the plan had to change before the models passed. The case
-files named here, in ``tests/cases``, replay each sequence.
+**A passing read takes the head's last slot.** This fault needs a window of
+two and a port that takes read data slowly. Core 0's head read of bank 0
+waits while core 1 takes bank 0 at every other decision. At each of core 0's
+own turns bank 0 is still busy, so its window issues a younger read. Core 0
+is then passed over and reserves bank 0, but the younger read has taken its
+last free read slot, so the head is no longer ready and the reservation ends
+in the same tCK. The port takes one line before core 1's next turn, the head
+is ready again, and core 1 takes bank 0 once more. The sequence repeats
+without end. The run fails at a limit of 5 bursts, and separate runs of the
+same configuration failed at 6 (9,416,738 states, 112 s), 8 (13,881,814
+states, 175 s) and 12 (14,124,788 states, 185 s), the largest limit that the
+watch counter holds. The case is ``model_head_slot_release.txt``. Its second
+comment line gives the tCKs at which the ports take read lines, because the
+bench can only stop a port for good. The bench does not replay it, since the
+RTL is built with ``LOOKAHEAD`` of 1, where no read passes the head.
 
-**Reservation before the grant.** If reservation looks at bank readiness
-before the grant, the core whose oldest write to bank 1 loses that bank in the
-grant does not reserve it. Its window then issues its other writes while the
-other core takes bank 1 again at every turn, and the other core even reserves
-bank 1 for itself when its own head waits. The oldest write is passed for
-ever (``model_reserve_after_grant.txt``, run ``weak_reserve_before_grant``).
-Without any reservation the same pattern appears with the window alone
-(``model_window_steal.txt``, run ``weak_no_reservation``).
+The rule that the RTL applies to owners (only the head is offered) comes one
+grant too late here, because the reservation and the younger read's grant
+fall in the same decision. With ``KEEP_HEAD_SLOT``, a read passes the head
+only while a second read slot of its core and rank is free. The head then
+keeps its slot, and the run passes with a limit of 7. The RTL needs that rule, or one with the same effect, before ``LOOKAHEAD`` of
+2 is built.
 
-The fault remains with a window of one (run
-``weak_reserve_before_grant_lookahead_1``). A bank is ready for a write
-decision 2 tCK before it is ready for a read decision, because the write's
-ACTIVATE comes 2 tCK later. Core 0 writes bank 2 again at the first decision
-at which the bank is ready for it, and in that decision core 1's read of bank
-2 is neither eligible nor, before the grant, waiting for a busy bank. It never
-reserves and waits for ever (``model_reserve_write_offset.txt``). The
-specification must say that the granted bank counts as busy when reservations
-are made.
+Every other run of the RTL rules passes. Each weakened run breaks its
+property, so each part of the rules is needed at these sizes:
 
-**A passing read takes the head's last slot.** With both read ports stalled,
-core 1's head read of bank 0 reserves that bank when core 0 is granted it.
-Core 1's window then issues a read of bank 1 into its last free read-line
-slot. The head is no longer line-ready, but it still holds bank 0, so core 0's
-read of bank 0 is never eligible and the bus stays idle while core 0 is ready
-(``model_read_slot.txt``, run ``weak_last_slot``). One stalled port thus
-blocks another core, which is what DR-5 rules out. The plan's argument that a
-reserving head cannot lose its readiness holds only against other cores. The
-specification must keep a slot for the head as in the decisions above. With
-``LOOKAHEAD`` of 1 no read passes the head and the rule has no effect.
+=================================== ======================================== ============================
+run                                 weakened rule                            property broken
+=================================== ======================================== ============================
+``weak_winner_not_passed``          the winner is not passed over when it    bursts passing the oldest
+                                    issues a younger entry                   request
+``weak_no_reservation_lookahead_1`` no reservation                           bursts passing the oldest
+                                                                             request
+``weak_late_sample_lookahead_1``    claims look at the bank timers after     bursts passing the oldest
+                                    the tCK boundary                         request
+``weak_no_write_hold_lookahead_1``  no write hold                            bursts passing the oldest
+                                                                             request
+``weak_write_to_read``              no tWTR in the eligibility               DRAM tWTR
+``weak_spacing``                    4 tCK between bursts                     data slots overlap
+``weak_wrapping_compare``           tag compared as a wrapping less-than     request passes an older one
+                                    (DR-4)                                   of the other direction
+``weak_steal``                      no reservation, free arbiter (message    bank of the oldest request
+                                    model)                                   lost twice
+``weak_init_gate``                  eligibility without ``init_done``        ACTIVATE before init
+                                    (DR-2)
+=================================== ======================================== ============================
 
-**tWTR starves reads.** Core 0 writes to rank 0 every 5 tCK, alternating
-between banks 0 and 2, while core 1's read of bank 1 waits. Every write
-restarts the 8 tCK before a read of that rank may be decided, so the read is
-never eligible at a decision (``model_turnaround.txt``, run
-``weak_turnaround``). Bank reservation does not help, because the read's bank
-is ready. With only two banks the writer needs the read's bank every other
-time, and the reservation of that bank bounds the stream, so the run uses
-three. The fault does not depend on the window (run
-``weak_turnaround_lookahead_1``). The specification must add the turnaround
-hold to the eligibility.
-
-The remaining runs confirm rules of the plan. Each one breaks its property as
-soon as the rule is weakened:
-
-========================== ============================== ===============================================
-run                        weakened rule                  sequence found (case file)
-========================== ============================== ===============================================
-``weak_wrapping_compare``  tag compared as a wrapping     three reads of a line and then a write of it,
-                           less-than (DR-4)               and the write issues first. The RTL-scale cases are
-                                                          ``model_tag_wrap_read.txt`` (35 writes, then a
-                                                          read of the last line) and
-                                                          ``model_tag_wrap_write.txt``.
-``weak_steal``             no reservation, free arbiter   core 1 takes bank 1 twice while core 0's read
-                                                          of it waits (``model_bank_steal.txt``). Round
-                                                          robin alone serves core 0 second here.
-``weak_init_gate``         eligibility without            a write accepted before init issues an
-                           ``init_done`` (DR-2)           ACTIVATE (``model_init_gate.txt``)
-``weak_write_to_read``     no tWTR in the eligibility     a read of a rank decided 5 tCK after a write to
-                                                          it breaks tWTR (``model_write_to_read.txt``)
-``weak_spacing``           4 tCK between bursts           two reads of different ranks leave no free tCK
-                                                          between their data (``model_bus_spacing.txt``)
-========================== ============================== ===============================================
+The counterexamples of the weakened issue runs were not analysed or written
+out as case files. The case files from earlier versions
+of the rules keep their sequences, and the bench replays them:
+``model_reserve_after_grant.txt`` and ``model_window_steal.txt`` (a core
+loses its head's bank while its window issues), ``model_reserve_write_offset.txt``
+(a write takes a bank 2 tCK before a waiting read can), ``model_read_slot.txt``
+(a reserved head loses its read slot to a younger read), ``model_turnaround.txt``
+(writes every 5 tCK hold off tWTR), ``model_bank_steal.txt``,
+``model_init_gate.txt``, ``model_write_to_read.txt``, ``model_bus_spacing.txt``
+and the two tag-wrap cases (35 writes and then a read of the last line, and
+its write counterpart).
 
 The message model found no fault in the design rules. With the equality
 compare, queues of three and a tag range of four, order and data hold through

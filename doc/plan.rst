@@ -271,6 +271,13 @@ bounds: the starved core of the example above must be served within 16
 bursts (it waited up to 115 before these rules), and a read behind two write
 streams within 12 bursts of its rank (it waited up to 30).
 
+The Murphi model of the issue pipeline checks these rules at its smaller
+size ("Models of ordering and issue"). With ``LOOKAHEAD`` 1, as built, every
+run passes. With a window of two and read ports that stop and resume, the
+model still finds a head read passed more often than its bound, because the
+core's younger reads can use its read slots before it reserves. Raising
+``LOOKAHEAD`` therefore needs a further rule first.
+
 Refresh and init
 ----------------
 

@@ -38,10 +38,14 @@ const
 
   -- Weakened rules, all false for the design
   NO_RESERVATION: false;
-  RESERVE_BEFORE_GRANT: false;
-  PASS_TAKES_LAST_SLOT: false;
+  NO_WRITE_HOLD: false;
+  LATE_SAMPLE: false;
+  WINNER_NOT_PASSED: false;
   NO_WRITE_TO_READ: false;
-  NO_TURNAROUND_HOLD: false;
+
+  -- Alternative rule, false for the design: a read passes the head only
+  -- while a second read slot is free
+  KEEP_HEAD_SLOT: false;
 
 type
   core_t: scalarset(CORE_COUNT);
@@ -102,6 +106,16 @@ type
     count: watch_count_t;
   end;
 
+  -- head of a core and rank as the rank engine samples it in the decision tCK
+  head_t: record
+    bank_waiting: boolean;
+    turnaround_waiting: boolean;
+    bank: bank_t;
+    dir: dir_t;
+  end;
+
+  heads_t: array [rank_t] of array [core_t] of head_t;
+
 var
   -- cores and init sequence
   init_done: boolean;
@@ -118,6 +132,7 @@ var
   refresh_next: array [rank_t] of boolean;
   refresh_lock: array [rank_t] of 0..T_RFC + 1;
   reserved: array [rank_t] of array [bank_t] of core_t;
+  write_hold: array [rank_t] of core_t;
 
   -- scheduler and command block
   last_rank: rank_t;
@@ -188,19 +203,34 @@ begin
   return d = WRITE | read_slots[c][r] < READ_SLOTS;
 end;
 
--- Look-ahead window. A read passes the head only while a second read slot
--- is free, so the head never loses its slot to a younger read of its own
--- core. Without that a slow port lets the younger reads take every slot
--- while other cores use the head's bank, and the head never reserves it.
+function head_ready(c: core_t; r: rank_t): boolean;
+begin
+  return exists d: dir_t do order_ready(c, r, d) & line_ready(c, r, d) endexists;
+end;
+
+function head_only(c: core_t; r: rank_t): boolean;
+begin
+  return (exists b: bank_t do !isundefined(reserved[r][b]) & reserved[r][b] = c endexists)
+       | (!isundefined(write_hold[r]) & write_hold[r] = c);
+end;
+
+-- While the write hold is set, a write may use only a reserved bank
+function bank_open(c: core_t; r: rank_t; b: bank_t; d: dir_t): boolean;
+begin
+  return bank_ready(r, b, d)
+       & !reserved_by_other(c, r, b)
+       & (d = READ | isundefined(write_hold[r]) | !isundefined(reserved[r][b]));
+end;
+
+-- Look-ahead window
 function window_pick(c: core_t; r: rank_t; d: dir_t): count_t;
 begin
   for i: index_t do
     if i < LOOKAHEAD & i < queue[c][r][d].count then
       if queue[c][r][d].entry[i].ahead = queue[c][r][d].entry[0].ahead
-       & bank_ready(r, queue[c][r][d].entry[i].bank, d)
-       & !reserved_by_other(c, r, queue[c][r][d].entry[i].bank)
-       & (i = 0 | d = WRITE | PASS_TAKES_LAST_SLOT
-          | read_slots[c][r] + 2 <= READ_SLOTS) then
+       & bank_open(c, r, queue[c][r][d].entry[i].bank, d)
+       & (i = 0 | !head_only(c, r))
+       & (i = 0 | d = WRITE | !KEEP_HEAD_SLOT | read_slots[c][r] + 2 <= READ_SLOTS) then
         return i;
       endif;
     endif;
@@ -208,28 +238,14 @@ begin
   return DEPTH;
 end;
 
--- A read of another core that waits only for tWTR holds back the writes of
--- this core on the rank. Otherwise writes every 5 tCK keep tWTR running and
--- the read never becomes eligible.
-function turnaround_held(c: core_t; r: rank_t): boolean;
-begin
-  return exists other: core_t do
-           other != c
-         & order_ready(other, r, READ)
-         & line_ready(other, r, READ)
-         & read_wait[r] > 1
-         & window_pick(other, r, READ) < DEPTH
-         endexists;
-end;
-
-function rank_open(c: core_t; r: rank_t; d: dir_t): boolean;
+function rank_open(r: rank_t; d: dir_t): boolean;
 begin
   if refresh_due[r] then
     return false;
   elsif d = READ then
     return NO_WRITE_TO_READ | read_wait[r] <= 1;
   else
-    return NO_TURNAROUND_HOLD | !turnaround_held(c, r);
+    return true;
   endif;
 end;
 
@@ -365,24 +381,101 @@ begin
   endfor;
 end;
 
--- Every other core whose order-ready head waits only for its bank reserves
--- that bank.
-procedure reserve(c: core_t; r: rank_t);
+procedure sample_heads(var seen: heads_t);
 var
   head: entry_t;
 begin
-  for other: core_t do
-    if other != c then
+  for r: rank_t do
+    for c: core_t do
+      seen[r][c].bank_waiting := false;
+      seen[r][c].turnaround_waiting := false;
       for d: dir_t do
-        if order_ready(other, r, d) then
-          head := queue[other][r][d].entry[0];
-          if line_ready(other, r, d)
-           & !bank_ready(r, head.bank, d)
-           & isundefined(reserved[r][head.bank]) then
-            reserved[r][head.bank] := other;
-          endif;
+        if order_ready(c, r, d) & line_ready(c, r, d) then
+          head := queue[c][r][d].entry[0];
+          seen[r][c].bank := head.bank;
+          seen[r][c].dir := d;
+          seen[r][c].bank_waiting := !bank_ready(r, head.bank, d);
+          seen[r][c].turnaround_waiting := d = READ & read_wait[r] > 1;
         endif;
       endfor;
+    endfor;
+  endfor;
+end;
+
+-- Passed over at a grant of rank r. Cores strictly between the last granted
+-- core and the winner reduce to the other core when the winner wins twice
+-- in a row, which is exact for the two cores of every configuration.
+function passed_over(c: core_t; r: rank_t; winner: core_t; position: index_t): boolean;
+begin
+  if c = winner then
+    return !WINNER_NOT_PASSED & position != 0;
+  else
+    return winner = last_core[r];
+  endif;
+end;
+
+function claims_bank(c: core_t; r: rank_t; winner: core_t; position: index_t;
+                     b: bank_t; head: head_t): boolean;
+begin
+  return passed_over(c, r, winner, position)
+       & head.bank_waiting
+       & head.bank = b
+       & !(!isundefined(write_hold[r]) & head.dir = WRITE);
+end;
+
+function claims_hold(c: core_t; r: rank_t; winner: core_t; position: index_t;
+                     head: head_t): boolean;
+begin
+  return passed_over(c, r, winner, position) & head.turnaround_waiting;
+end;
+
+-- Claims at a grant, from the heads seen in the decision tCK. The first
+-- claimant after the winner in turn wins, so the winner itself comes last.
+procedure claim(r: rank_t; winner: core_t; position: index_t; seen: heads_t);
+begin
+  if !NO_RESERVATION then
+    for b: bank_t do
+      if isundefined(reserved[r][b]) then
+        for c: core_t do
+          if c != winner & claims_bank(c, r, winner, position, b, seen[r][c]) then
+            reserved[r][b] := c;
+          endif;
+        endfor;
+        if isundefined(reserved[r][b])
+         & claims_bank(winner, r, winner, position, b, seen[r][winner]) then
+          reserved[r][b] := winner;
+        endif;
+      endif;
+    endfor;
+  endif;
+
+  if !NO_WRITE_HOLD & isundefined(write_hold[r]) then
+    for c: core_t do
+      if c != winner & claims_hold(c, r, winner, position, seen[r][c]) then
+        write_hold[r] := c;
+      endif;
+    endfor;
+    if isundefined(write_hold[r]) & claims_hold(winner, r, winner, position, seen[r][winner]) then
+      write_hold[r] := winner;
+    endif;
+  endif;
+end;
+
+-- Reservation and write hold end in any tCK in which their head cannot go
+procedure release();
+begin
+  for r: rank_t do
+    for b: bank_t do
+      if !isundefined(reserved[r][b]) then
+        if !head_ready(reserved[r][b], r) then
+          undefine reserved[r][b];
+        endif;
+      endif;
+    endfor;
+    if !isundefined(write_hold[r]) then
+      if !head_ready(write_hold[r], r) | order_ready(write_hold[r], r, WRITE) then
+        undefine write_hold[r];
+      endif;
     endif;
   endfor;
 end;
@@ -411,23 +504,22 @@ begin
     read_slots[c][r] := read_slots[c][r] + 1;
   endif;
 
-  -- bank timer and reservation
+  -- bank timer, reservation and write hold
   if !isundefined(reserved[r][b]) then
     if reserved[r][b] = c then
       undefine reserved[r][b];
     endif;
   endif;
-  if !NO_RESERVATION & RESERVE_BEFORE_GRANT then
-    reserve(c, r);
+  if !isundefined(write_hold[r]) then
+    if write_hold[r] = c & d = READ then
+      undefine write_hold[r];
+    endif;
   endif;
   if d = READ then
     activate_wait[r][b] := READ_ACTIVATE_AT + READ_TO_ACTIVATE;
   else
     activate_wait[r][b] := WRITE_ACTIVATE_AT + WRITE_TO_ACTIVATE;
     read_wait[r] := WRITE_TO_READ;
-  endif;
-  if !NO_RESERVATION & !RESERVE_BEFORE_GRANT then
-    reserve(c, r);
   endif;
 
   last_rank := r;
@@ -476,6 +568,7 @@ ruleset r0: rank_t; c0: core_t do
       refresh_due[r] := false;
       refresh_next[r] := false;
       refresh_lock[r] := 0;
+      undefine write_hold[r];
       dram_read_wait[r] := 0;
       dram_refresh_wait[r] := 0;
       for b: bank_t do
@@ -566,6 +659,7 @@ procedure tck();
 var
   eligible: array [rank_t] of array [core_t] of candidate_t;
   refresh_request: array [rank_t] of boolean;
+  seen: heads_t;
   pick: count_t;
   rank_pick: rank_t;
   core_pick: core_t;
@@ -576,7 +670,7 @@ begin
     for c: core_t do
       eligible[r][c].valid := false;
       for d: dir_t do
-        if init_done & order_ready(c, r, d) & rank_open(c, r, d) then
+        if init_done & order_ready(c, r, d) & rank_open(r, d) then
           pick := window_pick(c, r, d);
           if pick < DEPTH then
             if line_ready(c, r, d) then
@@ -591,6 +685,7 @@ begin
     refresh_request[r] := refresh_due[r]
                         & (forall b: bank_t do activate_wait[r][b] <= 2 endforall);
   endfor;
+  sample_heads(seen);
 
   -- tCK boundary
   for r: rank_t do
@@ -629,6 +724,11 @@ begin
     decision_age := decision_age + 1;
   endif;
 
+  -- a late sample sees the bank timers after the tCK boundary
+  if LATE_SAMPLE then
+    sample_heads(seen);
+  endif;
+
   -- commands on the bus in this tCK
   if !isundefined(refresh_rank) then
     dram_refresh(refresh_rank);
@@ -660,6 +760,7 @@ begin
           core_pick := c;
         endif;
       endfor;
+      claim(rank_pick, core_pick, eligible[rank_pick][core_pick].index, seen);
       grant(core_pick, rank_pick,
             eligible[rank_pick][core_pick].dir, eligible[rank_pick][core_pick].index);
       granted := true;
@@ -681,6 +782,8 @@ begin
       grant_refresh(rank_pick);
     endif;
   endif;
+
+  release();
 
   -- wait counters
   if watch.kind = REFRESH then

@@ -6,11 +6,12 @@ PORT_STALL := RANK_COUNT=1 BANK_COUNT=3 MAX_PENDING=3 PORT_STALLS=true PASS_LIMI
 TAG_WRAP := CORE_COUNT=1 RANK_COUNT=1 TAG_RANGE=4 BUDGET=6
 
 MODEL_RUNS := model-ordering model-ordering-tag-wrap model-ordering-lookahead-1 \
-	model-issue model-issue-port-stall model-issue-lookahead-1 model-issue-port-stall-lookahead-1
+	model-issue model-issue-port-stall model-issue-lookahead-1 model-issue-port-stall-lookahead-1 \
+	model-issue-port-stall-head-slot
 MODEL_WEAKENED := model-weak-wrapping-compare model-weak-steal model-weak-init-gate \
-	model-weak-no-reservation model-weak-reserve-before-grant model-weak-last-slot \
-	model-weak-turnaround model-weak-write-to-read model-weak-spacing \
-	model-weak-reserve-before-grant-lookahead-1 model-weak-turnaround-lookahead-1
+	model-weak-winner-not-passed model-weak-write-to-read model-weak-spacing \
+	model-weak-no-reservation-lookahead-1 model-weak-late-sample-lookahead-1 \
+	model-weak-no-write-hold-lookahead-1
 
 .PHONY: model model-clean $(MODEL_RUNS) $(MODEL_WEAKENED)
 
@@ -39,6 +40,10 @@ model-issue-lookahead-1: model-clean
 model-issue-port-stall-lookahead-1: model-clean
 	$(MODEL_CHECK) issue_port_stall_lookahead_1 model/issue.m pass $(PORT_STALL) LOOKAHEAD=1
 
+# RTL rules with the window's read kept off the head's last read slot
+model-issue-port-stall-head-slot: model-clean
+	$(MODEL_CHECK) issue_port_stall_head_slot model/issue.m pass $(PORT_STALL) PASS_LIMIT=7 KEEP_HEAD_SLOT=true
+
 # Each weakened rule must break the property named here
 model-weak-wrapping-compare: model-clean
 	$(MODEL_CHECK) weak_wrapping_compare model/ordering.m \
@@ -52,29 +57,21 @@ model-weak-init-gate: model-clean
 	$(MODEL_CHECK) weak_init_gate model/ordering.m \
 		"DRAM: ACTIVATE before init" NO_INIT_GATE=true
 
-model-weak-no-reservation: model-clean
-	$(MODEL_CHECK) weak_no_reservation model/issue.m \
-		"bursts pass the oldest request" $(PORT_STALL) NO_RESERVATION=true
+model-weak-winner-not-passed: model-clean
+	$(MODEL_CHECK) weak_winner_not_passed model/issue.m \
+		"bursts pass the oldest request" WINNER_NOT_PASSED=true
 
-model-weak-reserve-before-grant: model-clean
-	$(MODEL_CHECK) weak_reserve_before_grant model/issue.m \
-		"bursts pass the oldest request" $(PORT_STALL) RESERVE_BEFORE_GRANT=true
+model-weak-no-reservation-lookahead-1: model-clean
+	$(MODEL_CHECK) weak_no_reservation_lookahead_1 model/issue.m \
+		"bursts pass the oldest request" $(PORT_STALL) NO_RESERVATION=true LOOKAHEAD=1
 
-model-weak-last-slot: model-clean
-	$(MODEL_CHECK) weak_last_slot model/issue.m \
-		"the bus stays idle" $(PORT_STALL) PASS_TAKES_LAST_SLOT=true
+model-weak-late-sample-lookahead-1: model-clean
+	$(MODEL_CHECK) weak_late_sample_lookahead_1 model/issue.m \
+		"bursts pass the oldest request" $(PORT_STALL) LATE_SAMPLE=true LOOKAHEAD=1
 
-model-weak-reserve-before-grant-lookahead-1: model-clean
-	$(MODEL_CHECK) weak_reserve_before_grant_lookahead_1 model/issue.m \
-		"bursts pass the oldest request" $(PORT_STALL) RESERVE_BEFORE_GRANT=true LOOKAHEAD=1
-
-model-weak-turnaround: model-clean
-	$(MODEL_CHECK) weak_turnaround model/issue.m \
-		"bursts pass the oldest request" $(PORT_STALL) NO_TURNAROUND_HOLD=true
-
-model-weak-turnaround-lookahead-1: model-clean
-	$(MODEL_CHECK) weak_turnaround_lookahead_1 model/issue.m \
-		"bursts pass the oldest request" $(PORT_STALL) NO_TURNAROUND_HOLD=true LOOKAHEAD=1
+model-weak-no-write-hold-lookahead-1: model-clean
+	$(MODEL_CHECK) weak_no_write_hold_lookahead_1 model/issue.m \
+		"bursts pass the oldest request" $(PORT_STALL) NO_WRITE_HOLD=true LOOKAHEAD=1
 
 model-weak-write-to-read: model-clean
 	$(MODEL_CHECK) weak_write_to_read model/issue.m \

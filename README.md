@@ -20,8 +20,11 @@ level, so no flat timing script across levels is needed.
 
 ## Targets
 
-Figures come from commit `FIGURE_COMMIT` and the runs named (see `runs/`). "Not
-measured" means that no check has produced the figure yet.
+The flow figures come from runs 4 and 5 (see `runs/`), made on commit
+`858eac9`; the RTL, constraints and flow have not changed since. The bench
+and mutant figures come from `signoff run --only lock,design,bench,mutants`
+on commit `f6af5a8`. "Not measured" means that no check has produced the
+figure yet.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -39,7 +42,7 @@ measured" means that no check has produced the figure yet.
 | starting utilization | 53% | 54.3% at placement | run 4 |
 | static IR drop | 3% per rail | not measured | |
 | size | about 31,000 cells | 41,331 synthesized, 47,190 placed | run 4 |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | bench |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | signoff |
 
 ## What is closed and what is open
 
@@ -50,7 +53,10 @@ Closed:
   31,000; see the specification).
 - Self-checking testbench of twelve runs with a DRAM model, a reference model
   of per-core ordering and phase assertions; all pass, also from random and
-  all-ones start states.
+  all-ones start states. The Murphi counterexamples are replayed through the
+  ports.
+- Murphi models of ordering and of the issue pipeline (`make model`, outside
+  CI). They pass with the window of one that the RTL is built with.
 - Constraints for `func` and `shift`, and the flow through placement with a
   designed floorplan, power grid, scan replacement and 14 chains.
 - Placed timing within 5% of the period at the slow corner (run 4), and no
@@ -65,6 +71,9 @@ Open:
 - Detailed routing, antennas, fill, GDS, LEF, Liberty and SPEF views, and the
   full `signoff run` in both modes; DRC and LVS.
 - Coverage in CI and RTL freeze.
+- `make model` fails on one run, the issue pipeline with a window of two and
+  port stalls (R3-6), whose case file is not replayed by the bench, since the
+  bench cannot restart a stopped port there.
 - Scan shift simulation, and the checking scripts for insertion, skew, lane
   spread and capture slack (`scripts/clock_report.tcl` only reports).
 - Mutants that survive the bench, each looked at and none caught by a test
@@ -75,8 +84,11 @@ Open:
   passed-over case on rank 3) and `line_store.v:365` (a credit that is wrong
   only while it is not read).
 - Weaknesses found by reasoning and listed in the review table: an extra
-  strobe edge in the preamble is left to ECC (R3-3), and a read gate latch that
-  powers up open can shift the first line after power-up (R3-4).
+  strobe edge in the preamble is left to ECC (R3-3), a read gate latch that
+  powers up open can shift the first line after power-up (R3-4), and with a
+  window of two the Murphi model finds a read head passed too often under
+  port stalls (R3-6; the RTL is built with a window of one, for which that
+  model run passes).
 
 ## Layout of the repository
 
