@@ -23,7 +23,7 @@ step() {
 
 step reset-x make reset-x
 step reset-x-fault make reset-x-fault
-step function signoff run $config --only lock,design,bench,mutants -j 8 --out build/signoff/ci-function
+step function signoff run $config --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 step placement make place
 step early signoff run $config --early $placed -j 8 --out build/signoff/ci-early
 step floorplan make check-floorplan
