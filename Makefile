@@ -17,6 +17,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench -j 8
 
 include flow/flow.mk
+include scripts/scan.mk
 -include model/model.mk
 
 # Sign-off of the placed database before routing

@@ -61,3 +61,6 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Detailed route and finish
+include $(FLOW_DIR)/finish.mk

@@ -9,23 +9,29 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 
 # Inputs of each stage
-SYNTH_INPUTS = design.json $(RTL_FILES) constraints/kulan_ddrc.sdc flow/config.mk
+# The stamp hashes each file with its name, so the RTL list of design.json
+# counts while the rest of it (the bench) does not rebuild the layout
+SYNTH_INPUTS = $(RTL_FILES) constraints/kulan_ddrc.sdc flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/scan_domains.tcl flow/scan_replace.tcl \
   flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_domains.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl
 CTS_INPUTS = flow/post_cts.tcl
 GRT_INPUTS = flow/global_route.tcl
+ROUTE_INPUTS = flow/finish.mk
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOOR_CHECK = openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place cts grt check-floorplan-bad clean-flow
+.PHONY: synth floorplan place cts grt route finish gds check-floorplan-bad clean-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
 # Each stage starts from the database that the stage before it saved, and
 # reruns when the content of its own inputs changes (scripts/stamp). The stock
@@ -53,6 +59,17 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/CTS.sha
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/GRT.sha
 	$(ORFS) do-grt
+
+# Detailed routing runs on eight threads; the thread count is fixed so that
+# the result repeats
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/ROUTE.sha
+	$(ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # The check must fail on a database with one SRAM turned the wrong way
 check-floorplan-bad: $(PLACED_ODB)

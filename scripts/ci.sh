@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Checks run on every landing: function, the flow through placement, early
-# sign-off of the placed design, and the floorplan targets
+# sign-off of the placed design, the floorplan targets and the scan flush
 set -uo pipefail
 
 config=signoff/kulan_ddrc.toml
@@ -28,6 +28,8 @@ step placement make place
 step early signoff run $config --early $placed -j 8 --out build/signoff/ci-early
 step floorplan make check-floorplan
 step floorplan-fault make check-floorplan-bad
+step scan-flush make scan-flush SCAN_DB=$placed
+step scan-flush-fault make scan-flush-fault SCAN_DB=$placed
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
