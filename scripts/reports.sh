@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Clock or lane report at both corners side by side (from the project root)
+#   scripts/reports.sh clock|lane [fault.tcl]
+set -uo pipefail
+
+report=${1:-}
+fault=${2:-}
+case $report in
+    clock | lane) ;;
+    *)
+        echo "usage: scripts/reports.sh clock|lane [fault.tcl]" >&2
+        exit 2
+        ;;
+esac
+
+directory=${REPORT_DIR:-build/reports}
+mkdir -p "$directory"
+name=${report}_report
+if [ -n "$fault" ]; then
+    name=${name}_fault
+fi
+
+run() {
+    local corner=$1
+    local output=$directory/${name}_$corner.txt
+    local start=$SECONDS
+    env CORNER="$corner" ${fault:+REPORT_FAULT="$fault"} \
+        openroad -exit -no_splash -threads 4 "scripts/${report}_report.tcl" > "$output" 2>&1
+    local status=$?
+    echo "ELAPSED $corner $((SECONDS - start)) s" >> "$output"
+    return $status
+}
+
+# One openroad session per corner, so that no latency mixes corners
+run slow &
+slow=$!
+run fast &
+fast=$!
+failed=0
+wait $slow || failed=1
+wait $fast || failed=1
+
+for corner in slow fast; do
+    echo "== $directory/${name}_$corner.txt"
+    grep -E '^(DATABASE|FAULT|PARASITICS|FIGURE|MISS|RESULT|ELAPSED) ' "$directory/${name}_$corner.txt"
+done
+exit $failed
