@@ -18,6 +18,7 @@ bench:
 
 include flow/flow.mk
 include scripts/scan.mk
+include scripts/reports.mk
 -include model/model.mk
 
 # Sign-off of the placed database before routing
@@ -35,10 +36,10 @@ reset-x:
 reset-x-fault:
 	! scripts/reset_x.sh tests/cases/reset_x_bad/cke_reset_lost.patch
 
-# Full sign-off of the latest flow results; routing and stream-out are not
-# part of the flow yet, so the layout and deck checks fail until they are
-signoff: grt
-	signoff run $(CONFIG) -j 8
+# Full sign-off: the layout from the sources to GDS, signoff run, then the
+# clock and lane reports and the scan flush on the final database
+signoff: eco
+	scripts/signoff.sh
 
 clean:
 	rm -rf build/flow build/signoff build/bench

@@ -4,6 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/kulan_ddrc/base
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/kulan_ddrc/base
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/kulan_ddrc/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
@@ -14,15 +16,16 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 SYNTH_INPUTS = $(RTL_FILES) constraints/kulan_ddrc.sdc flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/scan_domains.tcl flow/scan_replace.tcl \
   flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/scan_domains.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl
+PLACE_INPUTS = flow/scan_domains.tcl flow/lane_place.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl
 CTS_INPUTS = flow/post_cts.tcl
 GRT_INPUTS = flow/global_route.tcl
 ROUTE_INPUTS = flow/finish.mk
+ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/eco.mk
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOOR_CHECK = openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place cts grt route finish gds check-floorplan-bad clean-flow
+.PHONY: synth floorplan place cts grt route finish gds eco check-floorplan-bad clean-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -32,6 +35,7 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.gds
 
 # Each stage starts from the database that the stage before it saved, and
 # reruns when the content of its own inputs changes (scripts/stamp). The stock
@@ -71,6 +75,23 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
+# Last repairs on the routed database, timed on extracted parasitics, as the
+# eco variant; the stock final report and stream-out then run on it
+include flow/eco.mk
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/ECO.sha
+	rm -rf $(ECO_RESULTS)
+	$(ECO_ORFS) ECO_BASE=$(FLOW_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run
+	$(ECO_ORFS) NUM_CORES=8 ECO_BASE=$(FLOW_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $@
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+
 # The check must fail on a database with one SRAM turned the wrong way
 check-floorplan-bad: $(PLACED_ODB)
 	! CHECK_FAULT=tests/cases/floorplan_bad/rotate_macro.tcl $(FLOOR_CHECK) > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1
@@ -78,3 +99,4 @@ check-floorplan-bad: $(PLACED_ODB)
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+

@@ -1,6 +1,7 @@
 # Scan chains by domain, stitched in placement order after global placement
 
 source $::env(FLOW_DIR)/scan_domains.tcl
+source $::env(FLOW_DIR)/lane_place.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -3,8 +3,10 @@ Runs
 
 Each run that decided something, with its record. Timing is at the slow
 corner with 5% derates and 220 ps of setup uncertainty; before the clock tree
-it uses ideal clocks. Hold before the tree is before hold repair. Area is the
-core. Overflow and DRC are blank where the stage was not reached.
+it uses ideal clocks. Hold before the tree is before hold repair. From run 6 on,
+timing is ``signoff run``'s on extracted parasitics, over all endpoints of the
+functional mode, ports included, and hold is the worst over both corners. Area
+is the core. Overflow and DRC are blank where the stage was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +71,23 @@ core. Overflow and DRC are blank where the stage was not reached.
      -
      - 2.95
      - 50,348
+   * - :doc:`run6_first_route`
+     - same as run 3
+     - GDS, sign-off
+     - -1.517
+     - not kept
+     - -0.170
+     - 0
+     - 0
+     - 2.95
+     - 50,348 at global route
+   * - :doc:`run7_lane_cells_eco`
+     - same as run 3
+     - ECO, GDS, sign-off
+     - -1.331
+     - -29.43
+     - 0.077
+     - 0
+     - 0
+     - 2.95
+     - 51,276 routed

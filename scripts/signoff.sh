@@ -1,0 +1,16 @@
+#!/usr/bin/env bash
+# Full sign-off of the final layout, then the project's own figures and their fault cases
+set -uo pipefail
+
+config=signoff/kulan_ddrc.toml
+final=build/flow/results/ihp-sg13g2/kulan_ddrc/eco/6_final.odb
+failed=0
+
+signoff run $config -j 8 || failed=1
+
+for target in clock-report lane-report scan-flush clock-report-fault lane-report-fault scan-flush-fault; do
+    echo "== $target"
+    make --no-print-directory $target REPORT_DB=$final SCAN_DB=$final || failed=1
+done
+
+[ "$failed" -eq 0 ]
