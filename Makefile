@@ -2,7 +2,7 @@
 
 CONFIG := signoff/kulan_ddrc.toml
 
-.PHONY: all ci test bench early check-floorplan reset-x reset-x-fault model signoff clean
+.PHONY: all ci test bench early check-floorplan reset-x reset-x-fault model signoff picture clean
 
 all: place
 
@@ -40,6 +40,11 @@ reset-x-fault:
 # clock and lane reports and the scan flush on the final database
 signoff: eco
 	scripts/signoff.sh
+
+# Layout picture of the final database for the README (runs/layout.png)
+picture:
+	PICTURE_DB=$(ECO_RESULTS)/6_final.odb PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash -exit scripts/layout_picture.tcl
 
 clean:
 	rm -rf build/flow build/signoff build/bench

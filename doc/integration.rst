@@ -9,19 +9,27 @@ the pins is in "Interface of kulan_ddrc".
 Views
 -----
 
-``make`` builds the block's views under ``build/``. None of them is committed.
+``make views`` builds the hand-off views of the final (ECO) layout in
+``build/views/``. None of them is committed.
 
-=================== ===========================================================
-view                 made by
-=================== ===========================================================
-netlist              ``make synth`` (synthesized), routed netlist from the final
-                     database (not built yet)
-constraints          ``constraints/kulan_ddrc.sdc``, both modes, mode chosen by the
-                     variable ``SIGNOFF_MODE`` (``func`` or ``shift``)
-placed database      ``make place``
-GDS, LEF, Liberty,   not built yet: the block is placed, and the clock tree,
-SPEF                 routing and stream-out are still open
-=================== ===========================================================
+============================ ====================================================
+file                         contents
+============================ ====================================================
+``kulan_ddrc.gds``           layout, with the SRAMs' own layout merged
+``kulan_ddrc.lef``           abstract, occupied layers blocked
+``kulan_ddrc_slow.lib``,     timing model of the functional mode at each corner,
+``_typ.lib``, ``_fast.lib``  on the extracted parasitics
+``kulan_ddrc.v``             routed netlist
+``kulan_ddrc.spef``          extracted parasitics (nominal rules)
+``kulan_ddrc_func.sdc``,     flat constraints of each mode
+``kulan_ddrc_shift.sdc``
+============================ ====================================================
+
+Each timing model is written in an OpenROAD session of its own. With several
+corners loaded, the fast model would get the slow corner's clock-to-output,
+which hides hold misses at the top. The models leave out the input driving
+cell of the block's constraints, since the chip's own drivers replace it, and
+the clock source latency, so the chip adds its own tree's latency.
 
 Clocks and resets
 -----------------

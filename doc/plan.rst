@@ -588,10 +588,26 @@ reserve                                             0.38
 insertion delay, at most                            2.70
 =================================================== ===========
 
-The spine is not built yet. The stock tree of the first run gave 2.30 to 3.10
-ns of latency and 0.95 ns of skew at the slow corner (run 1), which is why the
-placed trunk is needed. Each lane's strobe tree (read gate, inverter, capture
-flops) stays local to its pins.
+``flow/clock_spine.tcl`` builds the spine and branches before the tool's
+tree. A root buffer beside the pin drives two spine drivers at the middle of
+the east column, which run north and south with repeaters at most 480 um
+apart, and each band's branch driver sits on the spine with a repeated line
+west. Tap points lie every 260 um along each band and beside each SRAM row on
+the spine. Every sink joins its nearest point, and a point's sinks are split
+into taps of at most 48, each an ``sg13g2_buf_8`` at the centre of its sinks,
+behind an entry buffer for up to eight taps. A tap of more than 56 sinks would
+give the tool's leaf tree a root of more than eight loads. Groups near the pin
+get extra buffer stages until each group's tap arrival, plus an allowance for
+its leaf tree, matches the latest one at the slow corner. The tool then builds
+only the leaf trees below the taps (170 in run 8), and the SRAM clock pins join them as
+plain sinks.
+
+On run 8's placement, with placement parasitics, the built tree has 2.015 ns
+of insertion and 0.171 ns of skew at the slow corner (1.063 and 0.228 ns
+fast), against 3.051 and 0.525 ns for the stock tree on run 7's placement. The
+stock tree reached the south-west lane flops through 19 buffer stages by way
+of the die's centre. Each lane's strobe tree (read gate, inverter, capture
+flops) stays local to its pins and is the tool's own.
 
 Lane windows
 ~~~~~~~~~~~~

@@ -60,6 +60,7 @@ export SLEW_MARGIN = 30
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_spine.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1

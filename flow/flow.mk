@@ -17,7 +17,7 @@ SYNTH_INPUTS = $(RTL_FILES) constraints/kulan_ddrc.sdc flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/scan_domains.tcl flow/scan_replace.tcl \
   flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_domains.tcl flow/lane_place.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl
-CTS_INPUTS = flow/post_cts.tcl
+CTS_INPUTS = flow/clock_spine.tcl flow/post_cts.tcl
 GRT_INPUTS = flow/global_route.tcl
 ROUTE_INPUTS = flow/finish.mk
 ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/eco.mk
@@ -100,3 +100,29 @@ check-floorplan-bad: $(PLACED_ODB)
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
+# Hand-off views of the final layout: GDS, LEF, Liberty for each corner,
+# netlist, SPEF and flat constraints for each mode
+VIEW_DIR = build/views
+VIEW_SESSION = env VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_RESULTS)/6_final.spef \
+  VIEW_DIR=$(VIEW_DIR) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+  openroad -exit -no_splash -threads 2 flow/views.tcl
+
+.PHONY: views
+views: $(ECO_RESULTS)/6_final.gds
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	pids=; \
+	for corner in slow typ fast; do \
+	    VIEW_CORNER=$$corner $(VIEW_SESSION) > $(VIEW_DIR)/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for mode in func shift; do \
+	    VIEW_CORNER=typ VIEW_MODE=$$mode $(VIEW_SESSION) > $(VIEW_DIR)/views_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; [ $$failed -eq 0 ]
+	cp $(ECO_RESULTS)/6_final.gds $(VIEW_DIR)/kulan_ddrc.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEW_DIR)/kulan_ddrc.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEW_DIR)/kulan_ddrc.spef
+	for view in kulan_ddrc.lef kulan_ddrc_slow.lib kulan_ddrc_typ.lib kulan_ddrc_fast.lib \
+	    kulan_ddrc_func.sdc kulan_ddrc_shift.sdc; do \
+	    test -s $(VIEW_DIR)/$$view || { echo "views: $$view missing"; exit 1; }; \
+	done

@@ -56,6 +56,35 @@ proc launch_cone {net} {
     return {}
 }
 
+# Loads of a cone net outside the cone go behind a buffer beside the driver.
+# A launch flop's enable feedback gate sits with the data source, and its wire
+# alone put a slope of 1.4 ns on the flop's output at the slow corner.
+set ::isolated 0
+proc isolate {net cone x y} {
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $cone [$iterm getInst]] < 0} {
+            lappend far $iterm
+        }
+    }
+    if {$far eq {}} {
+        return
+    }
+    set block [ord::get_db_block]
+    set name "lane_isolation_$::isolated"
+    set branch [odb::dbNet_create $block "${name}_net"]
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr ::isolated
+}
+
 set moved 0
 foreach bterm [$block getBTerms] {
     if {![regexp {^(dq_out|dm_out|dq_oe|dqs_oe|dqs_out)\[} [$bterm getName]]} {
@@ -76,5 +105,18 @@ foreach bterm [$block getBTerms] {
         incr row
         incr moved
     }
+    foreach inst $cone {
+        set output NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$output ne "NULL"} {
+            isolate $output $cone $x [expr {$core_bottom + $row * $row_height}]
+        }
+    }
 }
 utl::info FLW 941 "lane outputs: $moved launch cells moved beside their pins"
+utl::info FLW 942 "lane outputs: $::isolated other loads put behind a buffer"
+global_connect
