@@ -25,8 +25,9 @@ proc spine_buffer {master name x y} {
     return $inst
 }
 
+# A net never takes its driver's name, since the netlist cannot hold both
 proc spine_net {name} {
-    set net [odb::dbNet_create $::spine_block $name]
+    set net [odb::dbNet_create $::spine_block ${name}_net]
     $net setSigType CLOCK
     return $net
 }
@@ -200,7 +201,7 @@ foreach point $points point_sinks $members {
             foreach sink $tap_sinks {
                 [lindex $sink 2] connect $tap_net
             }
-            lappend tap_nets $tap_name
+            lappend tap_nets ${tap_name}_net
             lappend taps [list $tap $count]
         }
         lappend groups [list $group_name $entry $group_net $taps {}]

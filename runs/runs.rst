@@ -91,3 +91,13 @@ is the core. Overflow and DRC are blank where the stage was not reached.
      - 0
      - 2.95
      - 51,276 routed
+   * - :doc:`run8_clock_spine`
+     - same as run 3
+     - ECO, GDS, sign-off
+     - -0.306
+     - -2.648
+     - -0.309
+     - 0
+     - 0
+     - 2.95
+     - 51,544 routed
