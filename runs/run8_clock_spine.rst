@@ -31,8 +31,11 @@ names equalled an instance's were renamed to ``<name>_net`` in a separate
 OpenROAD session (``dbNet rename``), and the routed netlist, DEF and SPEF were
 written again from it. Geometry and connectivity are unchanged. A rebuild from
 the committed scripts gives the spine's nets these names at the clock tree
-stage, and the tool's own clock nets names derived from them; it was not run
-in this pass.
+stage, and the tool's own clock nets names derived from them. The fixed
+script was run once through the clock tree stage on a clean clone: no net
+shares an instance's name, and the tree has the same 170 taps, 182 pad stages
+and 234 hold buffers as run 8. Routing and sign-off of that rebuild were not
+run.
 
 Full ``signoff run`` on the renamed database (21 minutes on eight threads)::
 
@@ -84,9 +87,13 @@ Diagnosis of what is left:
 - The lane outputs are judged by the constraints' window of 0.4 ns at the
   pins, with 0.22 ns of setup and 0.05 ns of hold uncertainty, which leaves
   DQ 0.18 ns after and 0.35 ns before its strobe. Lanes 0 and 1 spread 0.66
-  and 0.69 ns, inside the 0.8 ns target but outside that window. Why their
-  DQ flops launch so far apart was not traced in this pass.
+  and 0.69 ns, inside the 0.8 ns target but outside that window. Their port
+  arrivals fall in two groups about 0.4 ns apart (lane 1: ``dq_out[8]`` to
+  ``[11]`` and ``dqs_out[1]`` at 2.78 to 2.81 ns, ``dq_out[12]`` to ``[14]``,
+  ``dm_out[1]`` and ``dqs_oe[1]`` at 2.31 to 2.42 ns), which points at launch
+  flops on two clock taps of different latency; the taps were not traced in
+  this pass.
 
-Next: an ECO round that repairs on parasitics scaled to sign-off's slow
-corner, resizes the weak drivers of long nets, and balances each lane's
-launch flops on one leaf buffer.
+Next: each lane's launch flops on one tap of the spine, and an ECO round
+that repairs on parasitics scaled to sign-off's slow corner and resizes the
+weak drivers of long nets.

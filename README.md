@@ -85,7 +85,11 @@ Closed:
   (`make check-floorplan`), scan flush of all 14 chains at 25 MHz
   (`make scan-flush`, passes on the placed and the final database), clock
   report and lane report at both corners.
-- Hand-off views (`make views`) and the layout picture (`make picture`).
+- The layout picture (`make picture`, run on run 8). The hand-off views:
+  `flow/views.tcl` wrote the LEF, Liberty at three corners (a session each)
+  and the flat SDC of each mode from run 8's database, run by the same
+  commands as `make views`; that target itself was not run to its end, since
+  its prerequisites would have rebuilt the layout.
 
 Open (each miss stands in `signoff/pending` with its figure):
 - Setup at the slow corner: 10 endpoints miss by up to 0.189 ns. The worst
@@ -98,8 +102,9 @@ Open (each miss stands in `signoff/pending` with its figure):
 - Two slew and three capacitance misses, within sign-off's factor of 1.12 on
   the extraction's nominal capacitance, on which the ECO repairs.
 - Run 8's database was judged after a rename of 414 clock nets that the spine
-  script had given their drivers' names (`runs/run8_clock_spine.rst`); the
-  committed script names them apart, and a rebuild with it has not been run.
+  script had given their drivers' names (`runs/run8_clock_spine.rst`). The
+  committed script names them apart; a rebuild with it was run through the
+  clock tree stage only, with the same taps and hold buffers as run 8.
 - `make signoff` has not been run from a clean checkout in one piece: run 8
   ran its stages (`make gds`, `make eco`, `signoff run`, the reports and
   views) one after the other in a working copy of commit `420282f`.
@@ -158,6 +163,7 @@ SG13G2 platform, Yosys, OpenROAD, Verilator, Icarus Verilog and, for
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make reset-x` | four-state reset simulation: no control output unknown after reset |
+| `make picture` | draws `runs/layout.png` from the final database |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` holds every result and is not committed.
