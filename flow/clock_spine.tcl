@@ -89,6 +89,63 @@ foreach iterm [$clock_net getITerms] {
         lappend sinks [list [spine_um $x] [spine_um $y] $iterm]
     }
 }
+
+# Write lanes: the launch flops of each lane's outputs, strobe flop included,
+# come off the taps and get a clock driver of their own below
+proc lane_flop {net} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        if {[$driver findITerm CLK] ne "NULL"} {
+            return $driver
+        }
+        set next NULL
+        foreach iterm [$driver getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal] && [[$load getInst] findITerm CLK] ne "NULL"} {
+                    return [$load getInst]
+                }
+            }
+            if {$next eq "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+                set next [$iterm getNet]
+            }
+        }
+        if {$next eq "NULL"} {
+            return NULL
+        }
+        set net $next
+    }
+    return NULL
+}
+
+set lanes {0 1 2 3 4}
+set lane_sinks [dict create]
+foreach lane $lanes {
+    set ports [list "dm_out\[$lane\]" "dq_oe\[$lane\]" "dqs_oe\[$lane\]" "dqs_out\[$lane\]"]
+    for {set bit [expr {8 * $lane}]} {$bit < 8 * $lane + 8} {incr bit} {
+        lappend ports "dq_out\[$bit\]"
+    }
+    foreach port $ports {
+        set flop [lane_flop [[$::spine_block findBTerm $port] getNet]]
+        if {$flop eq "NULL"} {
+            utl::error FLW 967 "no launch flop found behind $port"
+        }
+        dict lappend lane_sinks $lane [$flop findITerm CLK]
+    }
+}
+set lane_clock_pins [concat {*}[dict values $lane_sinks]]
+set sinks [lmap sink $sinks {expr {[lindex $sink 2] in $lane_clock_pins ? [continue] : $sink}}]
+
 set pin_box [$clock_bterm getBBox]
 set pin_y [spine_um [$pin_box yCenter]]
 
@@ -161,6 +218,9 @@ foreach sink $sinks {
 foreach sink $sinks {
     [lindex $sink 2] disconnect
 }
+foreach pin $lane_clock_pins {
+    $pin disconnect
+}
 set root_net [spine_stage $::spine_trunk_buffer clk_core_root $clock_net [expr {$core_right - 5.0}] $pin_y]
 set north_driver [spine_buffer $::spine_trunk_buffer clk_core_spine_north $spine_x $pin_y]
 set south_driver [spine_buffer $::spine_trunk_buffer clk_core_spine_south $spine_x $pin_y]
@@ -215,6 +275,61 @@ foreach point $points point_sinks $members {
     }
 }
 
+# Lane clocks: a root at the lane's centre and two matched leaves of six
+# flops each, since Liberty allows eight loads. The tool builds no tree here,
+# and the lane's cells and nets are kept from repair. The lane's group entry
+# hangs on the branch of the band that holds its flops.
+set ::lane_root_sinks [dict create]
+set ::lane_kept {}
+set lane_leaf_count 0
+foreach lane $lanes {
+    set lane_points {}
+    foreach pin [dict get $lane_sinks $lane] {
+        lassign [$pin getAvgXY] found x y
+        lappend lane_points [list [spine_um $x] [spine_um $y] $pin]
+    }
+    set count [llength $lane_points]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $lane_points {lindex $point 0}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $lane_points {lindex $point 1}]] / $count}]
+    set root [spine_buffer $::spine_tap_buffer clk_core_lane_$lane $x $y]
+    set root_net [spine_net clk_core_lane_$lane]
+    [$root findITerm X] connect $root_net
+    set kept [list $root $root_net]
+    foreach half [spine_split $lane_points 2] index {0 1} {
+        set half_count [llength $half]
+        set leaf [spine_buffer $::spine_tap_buffer clk_core_lane_${lane}_leaf_$index \
+            [expr {[tcl::mathop::+ {*}[lmap point $half {lindex $point 0}]] / $half_count}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $half {lindex $point 1}]] / $half_count}]]
+        [$leaf findITerm A] connect $root_net
+        set leaf_net [spine_net clk_core_lane_${lane}_leaf_$index]
+        [$leaf findITerm X] connect $leaf_net
+        foreach point $half {
+            [lindex $point 2] connect $leaf_net
+        }
+        lappend kept $leaf $leaf_net
+        incr lane_leaf_count
+    }
+    lappend ::lane_kept {*}$kept
+    dict set ::lane_root_sinks [$root getName] [lmap point $lane_points {lindex $point 2}]
+
+    set band_name [lindex $band_names 0]
+    set band_y [expr {0.5 * ([lindex $bands 0 0] + [lindex $bands 0 1])}]
+    foreach band $bands name $band_names {
+        if {$y >= [lindex $band 0] && $y <= [lindex $band 1]} {
+            set band_name $name
+            set band_y [expr {0.5 * ([lindex $band 0] + [lindex $band 1])}]
+        }
+    }
+    set group_name clk_core_group_lane_$lane
+    set entry [spine_buffer $::spine_tap_buffer $group_name $x $band_y]
+    set group_net [spine_net $group_name]
+    [$entry findITerm X] connect $group_net
+    [$root findITerm A] connect $group_net
+    lappend groups [list $group_name $entry $group_net [list [list $root $count]] {}]
+    dict lappend branch_drops $band_name [list [expr {abs($x - $spine_x)}] [$entry findITerm A]]
+}
+utl::info FLW 968 "clk_core lanes: [llength $lanes] roots, $lane_leaf_count leaves, [llength $lane_clock_pins] launch flops"
+
 # One branch per band, from the spine to its west end
 foreach band $bands name $band_names {
     if {![dict exists $branch_drops $name]} {
@@ -251,11 +366,23 @@ proc spine_leaf {count} {
     expr {0.30 + 0.022 * ceil($count / 8.0)}
 }
 
+proc spine_tap_arrival {tap} {
+    lassign $tap inst count
+    if {![dict exists $::lane_root_sinks [$inst getName]]} {
+        return [expr {[get_property [get_pins [$inst getName]/A] arrival_max_rise] + [spine_leaf $count]}]
+    }
+    set pins [dict get $::lane_root_sinks [$inst getName]]
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [sta::find_pin [$pin getName /]] arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
 proc spine_group_arrival {group} {
     set sum 0.0
     foreach tap [lindex $group 3] {
-        lassign $tap inst count
-        set sum [expr {$sum + [get_property [get_pins [$inst getName]/A] arrival_max_rise] + [spine_leaf $count]}]
+        set sum [expr {$sum + [spine_tap_arrival $tap]}]
     }
     expr {$sum / [llength [lindex $group 3]]}
 }
@@ -325,12 +452,19 @@ foreach group $groups {
     incr pad_count [llength $pads]
     utl::info FLW 965 [format "clk_core %s: %d taps of %s sinks, %d pad stages, tap %.3f ns, with leaf %.3f ns" \
         $group_name [llength $taps] [join [lmap tap $taps {lindex $tap 1}] /] [llength $pads] \
-        [expr {$arrival - [tcl::mathop::+ {*}[lmap tap $taps {spine_leaf [lindex $tap 1]}]] / [llength $taps]}] \
+        [expr {[tcl::mathop::+ {*}[lmap tap $taps {get_property [get_pins [[lindex $tap 0] getName]/A] arrival_max_rise}]] \
+            / [llength $taps]}] \
         $arrival]
 }
 utl::info FLW 966 [format "clk_core taps: %d in %d groups, %d pad stages, with leaf %.3f to %.3f ns" \
     [llength $tap_nets] [llength $groups] $pad_count [tcl::mathfunc::min {*}$arrivals] \
     [tcl::mathfunc::max {*}$arrivals]]
+
+# Supplies first: global_connect skips cells kept from repair
+global_connect
+foreach object $::lane_kept {
+    $object setDoNotTouch 1
+}
 
 # The tool builds only the trees below the taps, and the stock trees of the other
 # clocks. A clock's tree starts at the first net past its port, through the strobe

@@ -26,9 +26,9 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Extracted parasitics for both corners
-read_spef -corner slow $results/eco_before.spef
-read_spef -corner fast $results/eco_before.spef
+# Extracted parasitics, scaled to each corner as sign-off reads them
+read_spef -corner slow $results/eco_before_slow.spef
+read_spef -corner fast $results/eco_before_fast.spef
 
 puts "ECO: before"
 report_worst_slack -max
@@ -44,6 +44,36 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Drive-1 gates on nets of more than 400 um get their drive-2 twin. The worst
+# slopes of run 8 came from such gates across a macro row.
+set long_net [expr {400 * [$block getDbUnitsPerMicron]}]
+set upsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] < $long_net} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || [$inst findITerm CLK] ne "NULL" || ![regsub {_1$} $name _2 twin]} {
+            continue
+        }
+        set stronger [[ord::get_db] findMaster $twin]
+        if {$stronger ne "NULL" && $twin ni $::env(DONT_USE_CELLS)} {
+            $inst swapMaster $stronger
+            incr upsized
+        }
+    }
+}
+utl::info FLW 962 "ECO: $upsized drive-1 gates on long nets made drive 2"
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose

@@ -16,7 +16,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 SYNTH_INPUTS = $(RTL_FILES) constraints/kulan_ddrc.sdc flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/scan_domains.tcl flow/scan_replace.tcl \
   flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/scan_domains.tcl flow/lane_place.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl
+PLACE_INPUTS = flow/scan_domains.tcl flow/port_band.tcl flow/lane_place.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl
 CTS_INPUTS = flow/clock_spine.tcl flow/post_cts.tcl
 GRT_INPUTS = flow/global_route.tcl
 ROUTE_INPUTS = flow/finish.mk
@@ -100,29 +100,55 @@ check-floorplan-bad: $(PLACED_ODB)
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
-# Hand-off views of the final layout: GDS, LEF, Liberty for each corner,
-# netlist, SPEF and flat constraints for each mode
+# Hand-off views of the final layout: GDS, LEF and netlist, SPEF and Liberty
+# for each corner, and flat constraints for each mode. The target takes the
+# final files as they stand and never runs the flow: it stops when one is
+# missing. VIEW_RESULTS names another finished layout.
 VIEW_DIR = build/views
-VIEW_SESSION = env VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_RESULTS)/6_final.spef \
-  VIEW_DIR=$(VIEW_DIR) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
-  openroad -exit -no_splash -threads 2 flow/views.tcl
+VIEW_RESULTS ?= $(ECO_RESULTS)
+VIEW_FILES = 6_final.odb 6_final.gds 6_final.v
+VIEW_SESSION = env VIEW_DB=$(VIEW_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) PROJECT_DIR=$(CURDIR) \
+  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 2 flow/views.tcl
 
 .PHONY: views
-views: $(ECO_RESULTS)/6_final.gds
+views:
+	@for file in $(VIEW_FILES); do \
+	    test -s $(VIEW_RESULTS)/$$file || { echo "views: $(VIEW_RESULTS)/$$file missing, run make eco first" >&2; exit 1; }; \
+	done
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
+	VIEW_STEP=parasitics $(VIEW_SESSION) > $(VIEW_DIR)/views_parasitics.log 2>&1
 	pids=; \
 	for corner in slow typ fast; do \
-	    VIEW_CORNER=$$corner $(VIEW_SESSION) > $(VIEW_DIR)/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    VIEW_STEP=model VIEW_CORNER=$$corner $(VIEW_SESSION) > $(VIEW_DIR)/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for mode in func shift; do \
-	    VIEW_CORNER=typ VIEW_MODE=$$mode $(VIEW_SESSION) > $(VIEW_DIR)/views_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	    VIEW_STEP=constraints VIEW_CORNER=typ VIEW_MODE=$$mode $(VIEW_SESSION) > $(VIEW_DIR)/views_$$mode.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; [ $$failed -eq 0 ]
-	cp $(ECO_RESULTS)/6_final.gds $(VIEW_DIR)/kulan_ddrc.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEW_DIR)/kulan_ddrc.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEW_DIR)/kulan_ddrc.spef
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/kulan_ddrc.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEW_DIR)/kulan_ddrc.v
 	for view in kulan_ddrc.lef kulan_ddrc_slow.lib kulan_ddrc_typ.lib kulan_ddrc_fast.lib \
-	    kulan_ddrc_func.sdc kulan_ddrc_shift.sdc; do \
-	    test -s $(VIEW_DIR)/$$view || { echo "views: $$view missing"; exit 1; }; \
+	    kulan_ddrc_slow.spef kulan_ddrc_typ.spef kulan_ddrc_fast.spef kulan_ddrc_func.sdc kulan_ddrc_shift.sdc; do \
+	    test -s $(VIEW_DIR)/$$view || { echo "views: $$view missing" >&2; exit 1; }; \
 	done
+
+# Read-back of the views: LEF against GDS in KLayout, the netlist with its SPEF
+# and constraints in OpenSTA, and the Liberty at the top, each against the
+# sign-off run of the same layout
+PYTHON_EXE ?= python3
+VIEW_SIGNOFF ?= build/signoff/kulan_ddrc
+VIEW_CHECK_DIR = build/views_check
+
+.PHONY: views-check views-check-fault
+views-check:
+	$(PYTHON_EXE) scripts/views_check.py $(VIEW_DIR) --signoff $(VIEW_SIGNOFF) --output $(VIEW_CHECK_DIR)
+
+# The check must fail on a LEF with dq_out[17] moved by 2 um
+views-check-fault:
+	mkdir -p $(VIEW_CHECK_DIR)
+	! $(PYTHON_EXE) scripts/views_check.py $(VIEW_DIR) --only layout --output $(VIEW_CHECK_DIR) \
+	    --fault tests/cases/views_bad/move_pin.awk > $(VIEW_CHECK_DIR)/fault.txt 2>&1
+	grep -q '^MISS layout: pin dq_out\[17\] Metal4 at' $(VIEW_CHECK_DIR)/fault.txt
+	grep -q '^FIGURE layout_pins_moved all 1.000 max 0.000 fail$$' $(VIEW_CHECK_DIR)/fault.txt
+	[ "$$(grep -c '^MISS ' $(VIEW_CHECK_DIR)/fault.txt)" -eq 1 ]

@@ -7,7 +7,8 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_height $::row_height
 set core_bottom [[$block getCoreArea] yMin]
 
 proc lane_driver {net} {
@@ -58,7 +59,8 @@ proc launch_cone {net} {
 
 # Loads of a cone net outside the cone go behind a buffer beside the driver.
 # A launch flop's enable feedback gate sits with the data source, and its wire
-# alone put a slope of 1.4 ns on the flop's output at the slow corner.
+# alone put a slope of 1.4 ns on the flop's output at the slow corner. The scan
+# chain's next flop joins that buffer too, so that the cone nets stay short.
 set ::isolated 0
 proc isolate {net cone x y} {
     set far {}
@@ -85,7 +87,124 @@ proc isolate {net cone x y} {
     incr ::isolated
 }
 
+# Each cone as one timing unit, once the chains are stitched
+#
+# Every lane output leaves through one stage and the same port driver, so that
+# DQ, DM, the enables and DQS arrive together: a buffer behind each DQ flop,
+# the mask's inverter, and an AND gate for each enable in place of the NOR with
+# an inverted input that synthesis chose, whose slow rise put the enables
+# 0.3 ns behind the data at the slow corner. The strobe path has one buffer
+# more, which centres the data in the window's limits of 0.18 ns after and
+# 0.35 ns before the strobe. Other loads are isolated, and the cone's cells and
+# nets are kept from repair: hold repair once put a 0.6 ns delay cell on some
+# bits of a lane and not on others (run 8).
+set ::lane_port_driver sg13g2_buf_4
+set ::lane_stage_buffer sg13g2_buf_2
+set ::lane_cells 0
+
+proc lane_cell {master x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "lane_stage_$::lane_cells"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr ::lane_cells
+    return $inst
+}
+
+# A buffer in front of the port driver's input
+proc lane_stage {port_driver x y} {
+    set input [$port_driver findITerm A]
+    set net [$input getNet]
+    set buffer [lane_cell $::lane_stage_buffer $x $y]
+    set output [odb::dbNet_create [ord::get_db_block] "[$buffer getName]_net"]
+    $input disconnect
+    $input connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    return $buffer
+}
+
+# !A & B_N as an AND of B_N with A inverted
+proc lane_and {gate x y} {
+    set select [[$gate findITerm A] getNet]
+    set data [[$gate findITerm B_N] getNet]
+    set result [[$gate findITerm Y] getNet]
+    odb::dbInst_destroy $gate
+    set inverter [lane_cell sg13g2_inv_1 $x $y]
+    set inverted [odb::dbNet_create [ord::get_db_block] "[$inverter getName]_net"]
+    [$inverter findITerm A] connect $select
+    [$inverter findITerm Y] connect $inverted
+    set and [lane_cell sg13g2_and2_2 $x $y]
+    [$and findITerm A] connect $data
+    [$and findITerm B] connect $inverted
+    [$and findITerm X] connect $result
+    return [list $and $inverter]
+}
+
+proc lane_seal {} {
+    set driver_master [[ord::get_db] findMaster $::lane_port_driver]
+    set sealed_nets 0
+    set cones {}
+    foreach entry $::lane_cones {
+        lassign $entry port cone x y
+        set port_driver [lindex $cone 0]
+        set flop [lindex $cone end]
+        set masters [lmap inst $cone {[$inst getMaster] getName}]
+        if {![string match sg13g2_buf_* [lindex $masters 0]]} {
+            utl::error FLW 944 "$port is driven by [lindex $masters 0], not a buffer"
+        }
+        $port_driver swapMaster $driver_master
+        set stage_y [expr {$y + $::row_height}]
+        switch -regexp -- "$port [llength $cone] [lindex $masters 1]" {
+            {^dq_out\[\d+\] 2 } {
+                set cone [list $port_driver [lane_stage $port_driver $x $stage_y] $flop]
+            }
+            {^dqs_out\[\d+\] 2 } {
+                set first [lane_stage $port_driver $x $stage_y]
+                set cone [list $port_driver $first [lane_stage $first $x $stage_y] $flop]
+            }
+            {^dm_out\[\d+\] 3 sg13g2_inv_} {
+            }
+            {^(dq_oe|dqs_oe)\[\d+\] 3 sg13g2_nor2b_} {
+                set cone [list $port_driver {*}[lane_and [lindex $cone 1] $x $stage_y] $flop]
+            }
+            default {
+                utl::error FLW 945 "$port: unexpected launch cone [join $masters { <- }]"
+            }
+        }
+        lappend cones [list $cone $x $y]
+    }
+    foreach entry $cones {
+        lassign $entry cone x y
+        foreach inst $cone {
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                isolate [$output getNet] $cone $x $y
+            }
+        }
+    }
+
+    # Supplies first: global_connect skips cells kept from repair
+    global_connect
+    foreach entry $cones {
+        set cone [lindex $entry 0]
+        foreach inst $cone {
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                [$output getNet] setDoNotTouch 1
+                incr sealed_nets
+            }
+            if {$inst ne [lindex $cone end]} {
+                $inst setDoNotTouch 1
+            }
+        }
+    }
+    utl::info FLW 942 "lane outputs: $::isolated other loads put behind a buffer"
+    utl::info FLW 943 "lane outputs: [llength $cones] port drivers made $::lane_port_driver, $::lane_cells cells added, $sealed_nets nets kept from repair"
+}
+
 set moved 0
+set ::lane_cones {}
 foreach bterm [$block getBTerms] {
     if {![regexp {^(dq_out|dm_out|dq_oe|dqs_oe|dqs_out)\[} [$bterm getName]]} {
         continue
@@ -105,18 +224,6 @@ foreach bterm [$block getBTerms] {
         incr row
         incr moved
     }
-    foreach inst $cone {
-        set output NULL
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set output [$iterm getNet]
-            }
-        }
-        if {$output ne "NULL"} {
-            isolate $output $cone $x [expr {$core_bottom + $row * $row_height}]
-        }
-    }
+    lappend ::lane_cones [list [$bterm getName] $cone $x [expr {$core_bottom + $row * $row_height}]]
 }
 utl::info FLW 941 "lane outputs: $moved launch cells moved beside their pins"
-utl::info FLW 942 "lane outputs: $::isolated other loads put behind a buffer"
-global_connect

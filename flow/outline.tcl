@@ -2,6 +2,9 @@
 
 # Targets
 set ::target_utilization 0.53
+# Core frozen at RTL freeze, as 53% starting utilization gave it. A later
+# synthesis only reports its utilization against this core.
+set ::frozen_core {2100.48 1402.38}
 set ::aspect_ratio 1.5
 set ::channel_width 150.0
 set ::back_to_back_gap 30.0
@@ -85,12 +88,16 @@ if {$sram_count != 8} {
     utl::error FLW 901 "expected 8 instances of $::sram_master, found $sram_count"
 }
 
-# Core of 3:2 at the target utilization
+# Core of 3:2 at the target utilization, and the frozen core
 set core_area [expr {($cell_area + $scan_area + $macro_area) / $::target_utilization}]
 set core_width [expr {sqrt($::aspect_ratio * $core_area)}]
 set core_height [expr {$core_area / $core_width}]
 set core_width [expr {0.48 * ceil($core_width / 0.48)}]
 set core_height [expr {3.78 * ceil($core_height / 3.78)}]
+puts [format "Outline: %.2f x %.2f um at %.0f%% utilization" $core_width $core_height [expr {100 * $::target_utilization}]]
+lassign $::frozen_core core_width core_height
+puts [format "Outline: frozen core %.2f x %.2f um, %.1f%% utilization" $core_width $core_height \
+    [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
 set ::east_column [expr {$core_width - 2 * $macro_width - $::channel_width}]
 if {$::east_column < 300.0} {
     utl::error FLW 902 "east column of [format %.1f $::east_column] um leaves no room for the clock spine"

@@ -1,6 +1,7 @@
 # Scan chains by domain, stitched in placement order after global placement
 
 source $::env(FLOW_DIR)/scan_domains.tcl
+source $::env(FLOW_DIR)/port_band.tcl
 source $::env(FLOW_DIR)/lane_place.tcl
 
 set block [ord::get_db_block]
@@ -131,3 +132,5 @@ dict for {chain members} $chains {
     }
     puts "Scan: chain $chain of [llength $members] flops, ends on [$last getName]"
 }
+
+lane_seal

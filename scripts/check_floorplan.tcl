@@ -62,6 +62,11 @@ check {[regexp -- {-pins TopMetal1\s*$} [lindex [regexp -inline -line {define_pd
     "the core grid does not put its supply pins on TopMetal1 alone"
 
 # Outline and utilization
+set die [$block getDieArea]
+check {abs($core_width - 2100.48) < 0.005 && abs($core_height - 1402.38) < 0.005} \
+    [format "core %.2f x %.2f um is not the frozen 2100.48 x 1402.38 um" $core_width $core_height]
+check {abs([$die dx] / $dbu - 2120.64) < 0.005 && abs([$die dy] / $dbu - 1425.06) < 0.005} \
+    [format "die %.2f x %.2f um is not the frozen 2120.64 x 1425.06 um" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
 set aspect [expr {$core_width / $core_height}]
 check {abs($aspect - 1.5) < 0.05} [format "core aspect %.3f is not 3:2" $aspect]
 set cell_area 0.0

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                  # twice the planned 31,000 cells as placed
+cells = 62000                  # ceiling: twice the first estimate of 31,000 cells as placed
 
 [limits]
 ir_drop_pct = 3.0              # static drop on each rail
@@ -121,3 +121,9 @@ max = 20
 [[goal]]
 figure = "bench_max_read_return_cycles"
 max = 11
+
+# Outline at RTL freeze: the core that 53% starting utilization gives
+# (2100.48 x 1402.38 um) inside its pin margins, 2120.64 x 1425.06 um
+[[goal]]
+figure = "die_area_um2"
+max = 3022100
