@@ -2,7 +2,8 @@
 
 CONFIG := signoff/kulan_ddrc.toml
 
-.PHONY: all ci test bench early check-floorplan reset-x reset-x-fault model signoff picture clean
+.PHONY: all ci test bench early check-floorplan reset-x reset-x-fault model signoff picture \
+    unit-table placement-picture congestion-map row-crossings clean
 
 all: place
 
@@ -46,5 +47,51 @@ picture:
 	PICTURE_DB=$(ECO_RESULTS)/6_final.odb PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_splash -exit scripts/layout_picture.tcl
 
+# Cells and area per unit of the synthesized netlist, included by the specification
+UNIT_DB ?= $(FLOW_RESULTS)/1_synth.odb
+
+unit-table:
+	UNIT_DB=$(UNIT_DB) UNIT_RST=doc/unit_table.rst openroad -exit -no_splash -threads 4 scripts/unit_table.tcl
+
+# Placement picture for the README: cells by unit, SRAMs named, clock spine marked
+PICTURE_DB ?= $(ECO_RESULTS)/6_final.odb
+PLACEMENT_PNG ?= runs/placement.png
+
+placement-picture:
+	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(PLACEMENT_PNG) QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash -exit -threads 4 scripts/placement_picture.tcl
+
+# Global route congestion map and the vertical track use beside each macro row
+CONGESTION_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
+CONGESTION_PNG ?= runs/congestion.png
+
+congestion-map:
+	mkdir -p $(REPORT_DIR)
+	CONGESTION_DB=$(CONGESTION_DB) CONGESTION_PNG=$(CONGESTION_PNG) CONGESTION_RST=$(REPORT_DIR)/congestion.rst \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit -threads 4 scripts/congestion_map.tcl
+
+# Signal nets across each macro row of the routed design
+CROSSING_DB ?= $(ECO_RESULTS)/6_final.odb
+
+row-crossings:
+	mkdir -p $(REPORT_DIR)
+	CROSSING_DB=$(CROSSING_DB) CROSSING_RST=$(REPORT_DIR)/row_crossings.rst \
+	    openroad -exit -no_splash -threads 4 scripts/row_crossings.tcl
+
 clean:
 	rm -rf build/flow build/signoff build/bench
+
+# Elaboration must stop for a look-ahead window above one (design review R3-6)
+# and go through at one
+LOOKAHEAD_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+LOOKAHEAD_BUILD = iverilog -g2012 -s kulan_ddrc $(LOOKAHEAD_MODELS) $(RTL_FILES)
+
+.PHONY: lookahead-stop
+lookahead-stop:
+	mkdir -p build/lookahead
+	$(LOOKAHEAD_BUILD) -o build/lookahead/one.vvp > build/lookahead/one.log 2>&1
+	! $(LOOKAHEAD_BUILD) -Pkulan_ddrc.LOOKAHEAD=2 -o build/lookahead/two.vvp > build/lookahead/two.log 2>&1
+	grep -q 'Unknown module type: LOOKAHEAD_above_1_starves_a_head_read' build/lookahead/two.log

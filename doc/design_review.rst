@@ -157,16 +157,34 @@ their plusargs.
        closes the gate one pulse early. The lane still delivers four pairs,
        shifted by one, so the realignment does not see it.
      - medium
-     - None yet. ECC flags most such lines, not all. Listed as open.
-     - bench ``test=strobe_faults`` checks only that the next line is clean
+     - A requirement on the pad ring and the board ("Integration notes",
+       Read strobes): no edge at ``dqs_in`` from the start of the DRAM's
+       read preamble to its first rising edge, with hysteresis at the strobe
+       receivers and DQS terminated so that ringing at the preamble stays
+       inside it. The RTL is unchanged. In the strobe domain the extra pulse
+       looks like the first beat, and the core could only tell a shifted lane
+       by its fourth entry arriving one tCK early, which the strobe window and
+       the pointer synchronizer leave too little margin to time.
+     - "Integration notes", Read strobes; bench ``test=strobe_faults`` checks
+       that the line after an extra preamble pulse is clean
    * - R3-4
      - The read gate's latch can power up open. If the strobe then stays
        high from power-up until the first read's preamble, the preamble's
        falling edge enters the FIFO as a beat pair before the gate opens,
        and the first line after power-up is shifted without an error flag.
      - low
-     - None yet. Listed as open.
-     - not covered
+     - A requirement on the pad ring ("Integration notes", Read strobes):
+       ``dqs_in`` is held low whenever the DRAM does not drive it,
+       from power-up on. Each latch is then transparent during the core reset
+       and loads the closed gate. The RTL is unchanged. The latch cell has no
+       reset and loads only while its strobe is low, and the stray edge comes
+       with the first read's preamble, after reset and while that burst's
+       timer runs, so neither the reset nor the flush while idle removes it. A
+       flush at the gate opening would race the stray pointer through the
+       synchronizer.
+     - "Integration notes", Read strobes; the testbench's DRAM model drives
+       ``dqs_in`` low from time zero, and ``test=strobe`` lets the undriven
+       strobe float through the reset
    * - R3-5
      - Reservations taken only by cores whose bank was busy before the grant,
        from ok bits that had already moved on to the next tCK, never reserve
@@ -187,8 +205,11 @@ their plusargs.
        and it is passed more often than the model's bound (the Murphi run
        ``issue_port_stall`` with a window of two).
      - low
-     - None in the RTL, which is built with ``LOOKAHEAD`` 1, where no read
-       passes the head and the same model run passes. Raising ``LOOKAHEAD``
-       needs a fix first. Listed as open.
-     - Murphi model of the issue pipeline (``issue_port_stall``, failing, and
-       ``issue_port_stall_lookahead_1``, passing)
+     - The RTL stops at elaboration for ``LOOKAHEAD`` above 1, with a message
+       that names this row and the model run, in Yosys (``read_verilog`` and
+       ``read_slang``), Verilator and Icarus. With 1, where no read passes the
+       head, the synthesized design is unchanged. A window of two needs the
+       head-slot rule first ("Models of ordering and issue", Findings).
+     - Murphi model of the issue pipeline in ``make model``:
+       ``issue_port_stall`` (window of two) must fail on its burst bound and
+       ``issue_port_stall_lookahead_1`` must pass

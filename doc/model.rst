@@ -103,8 +103,9 @@ counts the tCKs from a refresh falling due to its grant. Together they rule
 out deadlock and starvation.
 
 Both models use a look-ahead window of two entries, which covers the window
-rules. The RTL is built with ``LOOKAHEAD`` of 1, so every configuration also
-runs with a window of one. The model runs in two configurations:
+rules. The RTL is built with ``LOOKAHEAD`` of 1 and refuses a larger value, so
+every configuration also runs with a window of one. The model runs in two
+configurations:
 
 ========================= ================================================================
 configuration             contents
@@ -120,39 +121,42 @@ Results
 
 ``make model`` builds each model with ``rumur --threads 4``, compiles it with
 ``cc -std=gnu11 -O2 -mcx16`` and runs it, with a limit of five minutes per run.
-It fails if any run of the design fails or cannot run, and it also fails if a
-weakened rule does not break the property named for it. Every run below was
-made on the checked-in models with ``make -k model``, which took 23 minutes.
-The run ``issue_port_stall_head_slot`` was repeated alone after its limit
-was raised to 7, and its line shows that repeat.
+It fails if any run of the design fails or cannot run, if ``issue_port_stall``
+no longer breaks its burst bound, and if a weakened rule does not break the
+property named for it. Every run below was made by one ``make model`` on
+these models, which passed in 41 minutes. The machine ran other jobs beside
+it, and the seconds depend on that load.
 
 ============================================ ====================== ============ =========
 run                                          outcome                states       seconds
 ============================================ ====================== ============ =========
-``ordering``                                 passes                 2,361,588    27
-``ordering_tag_wrap``                        passes                 790,873      2
-``ordering_lookahead_1``                     passes                 2,348,136    27
-``issue``                                    passes                 5,078,607    87
-``issue_port_stall``                         **fails**              7,281,126    95
-``issue_lookahead_1``                        passes                 4,631,193    86
-``issue_port_stall_lookahead_1``             passes                 11,214,768   139
-``issue_port_stall_head_slot``               passes                 13,186,925   173
-``weak_wrapping_compare``                    fails as required      823          0
-``weak_steal``                               fails as required      97,551       0
-``weak_init_gate``                           fails as required      64           0
-``weak_winner_not_passed``                   fails as required      5,165,913    74
-``weak_write_to_read``                       fails as required      11,691       1
-``weak_spacing``                             fails as required      132,389      2
-``weak_no_reservation_lookahead_1``          fails as required      1,631,929    19
-``weak_late_sample_lookahead_1``             fails as required      2,780,218    38
-``weak_no_write_hold_lookahead_1``           fails as required      3,380,409    39
+``ordering``                                 passes                 2,361,588    52
+``ordering_tag_wrap``                        passes                 790,873      4
+``ordering_lookahead_1``                     passes                 2,348,136    37
+``issue``                                    passes                 5,078,607    117
+``issue_lookahead_1``                        passes                 4,631,193    104
+``issue_port_stall_lookahead_1``             passes                 11,214,768   193
+``issue_port_stall_head_slot``               passes                 13,186,925   247
+``issue_port_stall``                         fails as required      11,491,406   195
+``weak_wrapping_compare``                    fails as required      361          0
+``weak_steal``                               fails as required      65,739       2
+``weak_init_gate``                           fails as required      69           0
+``weak_winner_not_passed``                   fails as required      2,578,963    47
+``weak_write_to_read``                       fails as required      188,643      3
+``weak_spacing``                             fails as required      96,181       1
+``weak_no_reservation_lookahead_1``          fails as required      4,844,908    79
+``weak_late_sample_lookahead_1``             fails as required      942,947      27
+``weak_no_write_hold_lookahead_1``           fails as required      1,397,921    30
 ============================================ ====================== ============ =========
 
-So ``make model`` fails, on ``issue_port_stall`` alone. With ``LOOKAHEAD`` of
-1, as the RTL is built, every run of the rules passes. With a window of two
-the rules starve a head read behind a slow port (see Findings), and the run
-``issue_port_stall_head_slot`` shows that the rule of keeping a read slot for
-the head removes the fault.
+With ``LOOKAHEAD`` of 1, as the RTL is built, every run of the rules passes.
+With a window of two the rules starve a head read behind a slow port (see
+Findings), so a window of two is not a configuration of the design. The RTL
+stops at elaboration for ``LOOKAHEAD`` above 1 ("Design review", R3-6), and
+``issue_port_stall`` is kept as a run that must fail. If a change to the rules
+or to the model hides the fault, that run fails and the change has to be
+looked at before the window can grow. The run ``issue_port_stall_head_slot``
+shows that the rule of keeping a read slot for the head removes the fault.
 
 For a failing run the state count is where the first counterexample was
 found. It varies from run to run because four threads search at once, and so
@@ -219,14 +223,16 @@ states, 175 s) and 12 (14,124,788 states, 185 s), the largest limit that the
 watch counter holds. The case is ``model_head_slot_release.txt``. Its second
 comment line gives the tCKs at which the ports take read lines, because the
 bench can only stop a port for good. The bench does not replay it, since the
-RTL is built with ``LOOKAHEAD`` of 1, where no read passes the head.
+RTL refuses ``LOOKAHEAD`` above 1, and with a window of one no read passes
+the head.
 
 The rule that the RTL applies to owners (only the head is offered) comes one
 grant too late here, because the reservation and the younger read's grant
 fall in the same decision. With ``KEEP_HEAD_SLOT``, a read passes the head
 only while a second read slot of its core and rank is free. The head then
-keeps its slot, and the run passes with a limit of 7. The RTL needs that rule, or one with the same effect, before ``LOOKAHEAD`` of
-2 is built.
+keeps its slot, and the run passes with a limit of 7. The RTL needs that
+rule, or one with the same effect, before its stop on ``LOOKAHEAD`` above 1
+can be lifted.
 
 Every other run of the RTL rules passes. Each weakened run breaks its
 property, so each part of the rules is needed at these sizes:

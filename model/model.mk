@@ -6,16 +6,17 @@ PORT_STALL := RANK_COUNT=1 BANK_COUNT=3 MAX_PENDING=3 PORT_STALLS=true PASS_LIMI
 TAG_WRAP := CORE_COUNT=1 RANK_COUNT=1 TAG_RANGE=4 BUDGET=6
 
 MODEL_RUNS := model-ordering model-ordering-tag-wrap model-ordering-lookahead-1 \
-	model-issue model-issue-port-stall model-issue-lookahead-1 model-issue-port-stall-lookahead-1 \
+	model-issue model-issue-lookahead-1 model-issue-port-stall-lookahead-1 \
 	model-issue-port-stall-head-slot
+MODEL_NOT_BUILT := model-issue-port-stall
 MODEL_WEAKENED := model-weak-wrapping-compare model-weak-steal model-weak-init-gate \
 	model-weak-winner-not-passed model-weak-write-to-read model-weak-spacing \
 	model-weak-no-reservation-lookahead-1 model-weak-late-sample-lookahead-1 \
 	model-weak-no-write-hold-lookahead-1
 
-.PHONY: model model-clean $(MODEL_RUNS) $(MODEL_WEAKENED)
+.PHONY: model model-clean $(MODEL_RUNS) $(MODEL_NOT_BUILT) $(MODEL_WEAKENED)
 
-model: $(MODEL_RUNS) $(MODEL_WEAKENED)
+model: $(MODEL_RUNS) $(MODEL_NOT_BUILT) $(MODEL_WEAKENED)
 	@cat $(MODEL_DIR)/summary.txt
 
 # The design must pass every run
@@ -31,9 +32,6 @@ model-ordering-lookahead-1: model-clean
 model-issue: model-clean
 	$(MODEL_CHECK) issue model/issue.m pass
 
-model-issue-port-stall: model-clean
-	$(MODEL_CHECK) issue_port_stall model/issue.m pass $(PORT_STALL)
-
 model-issue-lookahead-1: model-clean
 	$(MODEL_CHECK) issue_lookahead_1 model/issue.m pass LOOKAHEAD=1
 
@@ -43,6 +41,12 @@ model-issue-port-stall-lookahead-1: model-clean
 # RTL rules with the window's read kept off the head's last read slot
 model-issue-port-stall-head-slot: model-clean
 	$(MODEL_CHECK) issue_port_stall_head_slot model/issue.m pass $(PORT_STALL) PASS_LIMIT=7 KEEP_HEAD_SLOT=true
+
+# A window of two with port stalls starves a head read, so the RTL refuses
+# LOOKAHEAD above 1 and this run must keep finding the fault
+model-issue-port-stall: model-clean
+	$(MODEL_CHECK) issue_port_stall model/issue.m \
+		"bursts pass the oldest request" $(PORT_STALL)
 
 # Each weakened rule must break the property named here
 model-weak-wrapping-compare: model-clean

@@ -100,6 +100,18 @@ module kulan_ddrc (
 
     parameter LOOKAHEAD = 1;
 
+    // Window of one only
+    // With a window of two, younger reads can take a stalled port's last read
+    // slots while its head read waits, and the issue model starves that head
+    // ("Design review", R3-6, and the Murphi run issue_port_stall). The
+    // instance below names a module that does not exist, so every tool stops
+    // at elaboration with the case in its message.
+    generate
+        if (LOOKAHEAD > 1) begin : g_lookahead_check
+            LOOKAHEAD_above_1_starves_a_head_read_design_review_R3_6_model_run_issue_port_stall u_stop ();
+        end
+    endgenerate
+
     // Chains are stitched after synthesis, so the RTL only holds the pins
     assign scan_out = 14'd0;
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Checks run on every landing: function, the flow through placement, early
+# Checks run on every landing: function, the elaboration stop, the flow through placement, early
 # sign-off of the placed design, the floorplan targets and the scan flush
 set -uo pipefail
 
@@ -23,6 +23,7 @@ step() {
 
 step reset-x make reset-x
 step reset-x-fault make reset-x-fault
+step lookahead-stop make lookahead-stop
 step function signoff run $config --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 step placement make place
 step early signoff run $config --early $placed -j 8 --out build/signoff/ci-early
