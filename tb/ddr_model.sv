@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// Four-rank x40 low-power DDR SDRAM, BL8, with the command rules of the interface
+// Four-rank x40 low-power DDR SDRAM, BL8, with the command rules of the interface and the
+// controller's refresh schedule
 module ddr_model
   import kulan_tb_pkg::*;
   import reference_model_pkg::*;
@@ -80,6 +81,16 @@ module ddr_model
   int refresh_count [RANKS];
   longint last_slot;
 
+  // Refresh schedule: earliest bus tCK of each rank's next REFRESH, the rank refreshed last,
+  // and the bus tCKs of the last few that held a burst command, a burst's D or a REFRESH
+  longint schedule_due [RANKS];
+  int schedule_turn;
+  bit schedule_reported [RANKS];
+  bit tck_burst [longint];
+  int tck_refresh [longint];
+  int schedule_checked;
+  int schedule_held [RANKS];
+
   pins_t pins;
   pins_t previous_pins;
   pins_t last_edge_pins;
@@ -125,6 +136,7 @@ module ddr_model
     write_starts.delete();
     write_offset = -1;
     last_edge_valid = 1'b0;
+    schedule_turn = 0;
   endfunction
 
   // Number of NOP tCKs between two init steps
@@ -182,6 +194,7 @@ module ddr_model
     bank_active[rank][bank] = 1'b1;
     bank_row[rank][bank] = p.addr;
     bank_act_tck[rank][bank] = tck;
+    tck_burst[tck] = 1'b1;
   endfunction
 
   function automatic void burst(int rank, pins_t p, bit write);
@@ -213,6 +226,8 @@ module ddr_model
            tck - rank_write_end[rank]));
 
     slot = write ? tck + 1 : tck + t.cl;
+    tck_burst[tck] = 1'b1;
+    tck_burst[slot - 4] = 1'b1;
     if (slot < last_slot + 5)
       fail("bus", $sformatf("%s data slot %0d tCK after the previous burst's", name, slot - last_slot));
     last_slot = slot;
@@ -274,6 +289,66 @@ module ddr_model
     refresh_late[rank] = 1'b0;
     refresh_count[rank]++;
     scoreboard.last_refresh_tck = tck;
+    tck_refresh[tck] = rank;
+  endfunction
+
+  function automatic int next_in_turn(bit [3:0] request, int last);
+    for (int step = 1; step <= RANKS; step++)
+      if (request[(last + step) % RANKS])
+        return (last + step) % RANKS;
+    return -1;
+  endfunction
+
+  // Every REFRESH must come in exactly the bus tCK that the refresh timer, the rank's precharge
+  // and the free command slots give. Rank r falls due (r + 1) * tREFI / 4 tCK after the first
+  // tCK that a burst may use, and tREFI + 1 tCK after its previous REFRESH, because the timer
+  // reloads in the grant's tCK, one before the REFRESH. A due rank waits until every bank has
+  // ended its precharge and tRP, then takes the next tCK that holds no burst command and is no
+  // burst's D. Ranks that wait together go in turn after the one refreshed last. A burst's D
+  // shows only with its READ or WRITE, up to 3 tCK later, so we judge each tCK 3 tCK late.
+  function automatic void check_refresh_schedule();
+    longint judged;
+    longint idle [RANKS];
+    bit [3:0] waiting;
+    int expected;
+    int seen;
+    judged = tck - 3;
+    if (init_state != INIT_READY || judged < ready_tck)
+      return;
+
+    waiting = '0;
+    for (int r = 0; r < RANKS; r++) begin
+      idle[r] = ready_tck;
+      for (int b = 0; b < BANKS; b++)
+        if (bank_ready_tck[r][b] > idle[r])
+          idle[r] = bank_ready_tck[r][b];
+      waiting[r] = schedule_due[r] <= judged && idle[r] <= judged;
+    end
+    expected = tck_burst.exists(judged) ? -1 : next_in_turn(waiting, schedule_turn);
+    seen = tck_refresh.exists(judged) ? tck_refresh[judged] : -1;
+
+    if (seen != expected) begin
+      if (seen < 0) begin
+        if (!schedule_reported[expected])
+          fail("refresh schedule", $sformatf("no REFRESH in tCK %0d, expected rank %0d (due in tCK %0d, banks idle from %0d)",
+               judged - ready_tck, expected, schedule_due[expected] - ready_tck, idle[expected] - ready_tck));
+        schedule_reported[expected] = 1'b1;
+      end else begin
+        fail("refresh schedule", $sformatf("REFRESH to rank %0d in tCK %0d, due in tCK %0d, banks idle from %0d, %s",
+             seen, judged - ready_tck, schedule_due[seen] - ready_tck, idle[seen] - ready_tck,
+             expected < 0 ? "expected none" : $sformatf("expected rank %0d", expected)));
+      end
+    end
+    if (seen >= 0) begin
+      if (idle[seen] > schedule_due[seen])
+        schedule_held[seen]++;
+      schedule_due[seen] = judged + t.trefi + 1;
+      schedule_turn = seen;
+      schedule_reported[seen] = 1'b0;
+      schedule_checked++;
+    end
+    tck_burst.delete(judged);
+    tck_refresh.delete(judged);
   endfunction
 
   // One ck_out rising edge, with the pins as they were just before it
@@ -307,8 +382,13 @@ module ddr_model
     if (init_state == INIT_WAIT_DONE && tck >= init_step_tck + t.tmrd + 2) begin
       init_state = INIT_READY;
       ready_tck = tck;
-      for (int r = 0; r < RANKS; r++)
+      for (int r = 0; r < RANKS; r++) begin
         rank_refresh_due[r] = tck + ((r + 1)*t.trefi)/4 + 16;
+        schedule_due[r] = tck + ((r + 1)*t.trefi)/4;
+        schedule_reported[r] = 1'b0;
+      end
+      tck_burst.delete();
+      tck_refresh.delete();
       scoreboard.init_finished();
     end
     if (init_state == INIT_READY)
@@ -486,8 +566,10 @@ module ddr_model
         fail("init", "CKE fell while rst_core_n was high");
         lose_init();
       end
-      if (running && ck_out && !previous_ck)
+      if (running && ck_out && !previous_ck) begin
         clock_edge(previous_pins);
+        check_refresh_schedule();
+      end
       if (running)
         write_lanes();
       else

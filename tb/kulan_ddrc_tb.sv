@@ -919,6 +919,10 @@ module kulan_ddrc_tb;
     bit abandoned;
     timing_t t;
     longint bursts_before;
+    int taken;
+    int raced;
+    bit close;
+    real dropped_ns;
 
     t = register_plan::standard_timing();
     power_on();
@@ -1025,6 +1029,51 @@ module kulan_ddrc_tb;
     end
     for (int c = 0; c < CORES; c++)
       read_ready_mode[c] = READY_ALWAYS;
+
+    // A GATE write raised during the core reset reaches the core a few cycles after the release.
+    // rst_reg_n falls one to three core cycles after the release, and the requester drops reg_req
+    // and puts other data on reg_wdata at once. The abandoned write may take effect with its own
+    // data or not at all, never with the later data. Each try moves the release by one core cycle
+    // against clk_reg, so that in some tries a clk_reg edge comes before the core takes the write.
+    note("GATE write raised in the core reset, abandoned by rst_reg_n as other data arrive");
+    taken = 0;
+    raced = 0;
+    for (int delay = 1; delay <= 3; delay++) begin
+      for (int phase = 0; phase < 11; phase++) begin
+        assert_core_reset();
+        @(posedge clk_reg);
+        u_reg.reg_write <= 1'b1;
+        u_reg.reg_addr <= REG_GATE;
+        u_reg.reg_wdata <= 32'h0000_5555;
+        @(posedge clk_reg);
+        u_reg.reg_req <= 1'b1;
+        repeat (2) @(posedge clk_reg);
+        wait_cycles(phase);
+        release_core(1'b0);
+        wait_cycles(delay);
+        #(0.5);
+        rst_reg_n = 1'b0;
+        dropped_ns = $realtime;
+        #(0.5);
+        u_reg.reg_req = 1'b0;
+        u_reg.reg_wdata = 32'h0000_6666;
+        @(posedge clk_reg);
+        close = $realtime - dropped_ns < 2.0*core_period_ns;
+        repeat (2) @(posedge clk_reg);
+        rst_reg_n <= 1'b1;
+        read_register(REG_GATE, value);
+        if (value == 32'h0000_5555) begin
+          taken++;
+          raced += close;
+        end else if (value != {16'h0, reset_timing().gate})
+          fail("register port", $sformatf("GATE reads 0x%08h after a write of 0x5555 abandoned by rst_reg_n %0d core cycles after rst_core_n rose",
+               value, delay));
+      end
+    end
+    note($sformatf("the abandoned GATE write took effect in %0d of 33 tries, %0d of them with a clk_reg edge within two core cycles of rst_reg_n",
+         taken, raced));
+    if (raced == 0)
+      fail("register port", "no abandoned GATE write took effect with a clk_reg edge within two core cycles of rst_reg_n");
   endtask
 
   // Single-bit and double-bit errors injected on read data, in data and check bits
@@ -1106,6 +1155,7 @@ module kulan_ddrc_tb;
     timing_t t;
     longint start_tck;
     int least;
+    int held;
     t = register_plan::standard_timing();
     t.trefi = 40;
     t.trfc = 4;
@@ -1124,6 +1174,30 @@ module kulan_ddrc_tb;
       if (u_dram.refresh_count[r] < least)
         fail("refresh", $sformatf("rank %0d got %0d REFRESH commands, expected at least %0d",
              r, u_dram.refresh_count[r], least));
+
+    // A rank's last read before its refresh has its D at least 9 tCK ahead of the due tCK. With
+    // CL 2, tRAS 7 and tRP 3 that read's bank is idle only 11 tCK after its D, so a REFRESH of
+    // rank 1 often waits on its precharge. Rank 0 keeps the bus busy meanwhile, so that the last
+    // read lands at a different distance from the due tCK in each tREFI.
+    note("reads of rank 1 beside traffic of rank 0, with CL 2, tRAS 7 and tRP 3");
+    assert_core_reset();
+    wait_cycles(20);
+    release_core(1'b0);
+    t.cl = 2;
+    t.tras = 7;
+    t.trp = 3;
+    program_and_init(t);
+    held = u_dram.schedule_held[1];
+    for (int c = 0; c < CORES; c++) begin
+      for (int i = 0; i < 60; i++) begin
+        stimulus::push(c, 1'b0, stimulus::private_key(c, 1, $urandom % BANKS));
+        stimulus::push(c, $urandom % 2, stimulus::private_key(c, 0, $urandom % BANKS));
+      end
+    end
+    wait_drained(4'hF, "reads of rank 1");
+    note($sformatf("%0d REFRESH commands of rank 1 waited on its precharge", u_dram.schedule_held[1] - held));
+    if (u_dram.schedule_held[1] == held)
+      fail("refresh", "no REFRESH of rank 1 waited on its precharge");
   endtask
 
   // One port holds rd_ready low while the others go on
@@ -1359,6 +1433,23 @@ module kulan_ddrc_tb;
     note($sformatf("longest core waits in bursts: %0d %0d %0d %0d",
          scoreboard.core_wait_max[0], scoreboard.core_wait_max[1], scoreboard.core_wait_max[2], scoreboard.core_wait_max[3]));
 
+    // Core 1 stays idle, so each grant of core 3 follows one of core 0 and passes over core 2,
+    // whose bank core 0 has just taken. Without its reservation core 2 would wait until core 0
+    // runs out of reads.
+    note("rank 3 only: cores 0 and 2 on bank 0, core 3 on bank 1");
+    scoreboard.core_wait_bound = 16;
+    scoreboard.core_wait_mask = 4'hF;
+    scoreboard.core_wait_max = '{default: 0};
+    for (int i = 0; i < 100; i++) begin
+      stimulus::push(0, 1'b0, stimulus::private_key(0, 3, 0));
+      stimulus::push(2, 1'b0, stimulus::private_key(2, 3, 0));
+      stimulus::push(3, 1'b0, stimulus::private_key(3, 3, 1));
+    end
+    wait_drained(4'hF, "bank reservation on rank 3");
+    scoreboard.core_wait_bound = 0;
+    note($sformatf("longest core waits in bursts: %0d %0d %0d %0d",
+         scoreboard.core_wait_max[0], scoreboard.core_wait_max[1], scoreboard.core_wait_max[2], scoreboard.core_wait_max[3]));
+
     // With one rank alone a read of a bank must wait 6 tCK after the previous read of it, and bursts
     // come every 5 tCK. Without its reservation the second core of a bank would meet the bank busy
     // at each of its turns while the first core takes it again in between.
@@ -1407,9 +1498,9 @@ module kulan_ddrc_tb;
       return;
     finishing = 1'b1;
     scoreboard.final_check();
-    note($sformatf("%0d bursts, %0d lines checked, %0d write bursts checked, refreshes %0d %0d %0d %0d",
+    note($sformatf("%0d bursts, %0d lines checked, %0d write bursts checked, refreshes %0d %0d %0d %0d, %0d checked against the schedule",
          scoreboard.bursts_seen, scoreboard.lines_checked, scoreboard.writes_checked, u_dram.refresh_count[0], u_dram.refresh_count[1],
-         u_dram.refresh_count[2], u_dram.refresh_count[3]));
+         u_dram.refresh_count[2], u_dram.refresh_count[3], u_dram.schedule_checked));
     note($sformatf("most requests of one core and rank not yet on the bus: %0d when a read was accepted, %0d after a write",
          scoreboard.deepest_read, scoreboard.deepest_write));
     if (scoreboard.interval_count > 0)
