@@ -142,12 +142,21 @@ The window matters when few ranks carry the traffic. Bursts to one bank need
 spacing of the bus. A core that streams to one rank and alternates two banks
 therefore keeps the bus busy only with a window of two or more.
 
-``LOOKAHEAD`` is 1. The first synthesis, with the planned value of 2, gave
-45,874 cells and 52,033 placed instances, of which 8,178 were buffers. Each
+``LOOKAHEAD`` is 1, its lowest legal value, since the window always holds the
+head. The first estimate of about 31,000 cells was too low and is corrected
+here, not met. The first synthesis, with the planned value of 2, gave 45,874
+cells and 52,033 placed instances, of which 8,178 were buffers (run 1). Each
 step of the parameter costs about 5,300 cells rather than the 1,000 flops of
-the first estimate, because IHP has no flip-flop with an enable, so every
+that estimate, because IHP has no flip-flop with an enable, so every
 window bit also needs a multiplexer, and the candidate logic grows with the
-square of the window. A value of 1 brings the placed count nearest 31,000.
+square of the window. At 1 the design has 41,323 standard cells and the eight
+SRAMs after synthesis, and 47,190 instances after placement (run 3). The table
+below is taken from run 8's synthesized netlist, which has the same count.
+Cells that synthesis left unnamed inside a flattened unit are counted with the
+unit whose cells they drive, or failing that the unit that drives them.
+
+.. include:: unit_table.rst
+
 The window logic, the reservation and the write hold stay in the RTL for any
 value from 1 to 4. With 1 the queues are strictly first in, first out, and a
 core that streams to one rank with bank conflicts gets one burst every 6 to 8

@@ -1,17 +1,38 @@
 # Hand-off views of the final database
 #
-# make runs this script once for each corner and once for each mode. With
-# several corners loaded, a timing model takes the slow corner's clock-to-output
-# at the fast corner too, which hides hold misses at the top.
+# make runs the parasitics step first, then the model step once for each
+# corner and the constraints step once for each mode. With several corners
+# loaded, a timing model takes the slow corner's clock-to-output at the fast
+# corner too, which hides hold misses at the top.
 #   VIEW_DB      final database
-#   VIEW_SPEF    its extracted parasitics
+#   VIEW_STEP    parasitics, model or constraints
 #   VIEW_CORNER  slow, typ or fast
-#   VIEW_MODE    func or shift: write that mode's constraints only
+#   VIEW_MODE    func or shift
 #   VIEW_DIR     output folder
 
-set corner $::env(VIEW_CORNER)
+set step $::env(VIEW_STEP)
 set directory $::env(VIEW_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Parasitics at the three corners
+#
+# The flow's extraction rules hold a single (nominal) corner. The slow and
+# fast files scale every capacitance of that extraction by 1.12 and 0.88 and
+# keep its resistance, as sign-off does for those corners. adjust_rc scales
+# the extracted values each time, not the last scaled ones.
+if {$step eq "parasitics"} {
+    read_db $::env(VIEW_DB)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $directory/kulan_ddrc_typ.spef
+    adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+    write_spef $directory/kulan_ddrc_slow.spef
+    adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
+    write_spef $directory/kulan_ddrc_fast.spef
+    exit
+}
+
+set corner $::env(VIEW_CORNER)
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
@@ -22,7 +43,7 @@ read_db $::env(VIEW_DB)
 set ::clock_tree_built 1
 
 # Flat constraints of one mode
-if {[info exists ::env(VIEW_MODE)]} {
+if {$step eq "constraints"} {
     set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
     read_sdc $::env(PROJECT_DIR)/constraints/kulan_ddrc.sdc
     write_sdc -no_timestamp $directory/kulan_ddrc_$::env(VIEW_MODE).sdc
@@ -33,7 +54,7 @@ if {[info exists ::env(VIEW_MODE)]} {
 #
 # The input driving cell is left out, since a timing model would count it into
 # every arc from an input.
-read_spef $::env(VIEW_SPEF)
+read_spef $directory/kulan_ddrc_$corner.spef
 set source [open $::env(PROJECT_DIR)/constraints/kulan_ddrc.sdc]
 set constraints [read $source]
 close $source
@@ -45,9 +66,58 @@ close $target
 read_sdc $copy
 file delete $copy
 
+# The forwarded clocks go before the model is written. Defined on their own
+# output ports, they give ck_out and dqs_out arcs from those ports instead of
+# from clk_core, and the top could not trace them back to clk_core.
+delete_generated_clock [get_clocks {ck_out dqs_out_*}]
+
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name kulan_ddrc_$corner $directory/kulan_ddrc_$corner.lib
 
+# Abstract, with the supply straps as the TopMetal1 pins
+#
+# write_abstract_lef blocks every layer that holds a shape, TopMetal1 too,
+# over the bounding box of the shapes. The TopMetal1 obstruction would cover
+# the supply pins, and the straps are the only TopMetal1 shapes, so it is
+# dropped. The other obstructions are widened to the whole outline.
 if {$corner eq "typ"} {
-    write_abstract_lef -bloat_occupied_layers $directory/kulan_ddrc.lef
+    set abstract $directory/kulan_ddrc.lef
+    write_abstract_lef -bloat_occupied_layers $abstract
+    set source [open $abstract]
+    set lines [split [read -nonewline $source] \n]
+    close $source
+    set kept {}
+    set section ""
+    set skip 0
+    foreach line $lines {
+        set words [regexp -inline -all {\S+} $line]
+        switch -- [lindex $words 0] {
+            SIZE {
+                set outline [list 0 0 [lindex $words 1] [lindex $words 3]]
+            }
+            OBS {
+                set section obstruction
+            }
+            END {
+                set section ""
+                set skip 0
+            }
+            LAYER {
+                if {$section eq "obstruction"} {
+                    set skip [expr {[lindex $words 1] eq "TopMetal1"}]
+                }
+            }
+            RECT {
+                if {$section eq "obstruction"} {
+                    set line "      RECT  [join $outline] ;"
+                }
+            }
+        }
+        if {!$skip} {
+            lappend kept $line
+        }
+    }
+    set target [open $abstract w]
+    puts $target [join $kept \n]
+    close $target
 }

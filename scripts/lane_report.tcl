@@ -1,4 +1,4 @@
-# Launch spread of the write lanes and read capture slack, at one corner (openroad, from the project root)
+# Launch spread, output window and read capture of the write and read lanes, at one corner (openroad, from the project root)
 
 set database build/flow/results/ihp-sg13g2/kulan_ddrc/base/6_final.odb
 if {[info exists ::env(REPORT_DB)]} {
@@ -16,6 +16,10 @@ switch $corner {
     slow {
         read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
         read_liberty ${sram}_slow_1p08V_125C.lib
+    }
+    typ {
+        read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+        read_liberty ${sram}_typ_1p20V_25C.lib
     }
     fast {
         read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -36,6 +40,10 @@ set ::clock_tree_built 1
 read_sdc constraints/kulan_ddrc.sdc
 
 # Parasitics from the most complete routing the database holds
+#
+# Sign-off times the slow and fast corners on the nominal extraction with every
+# capacitance scaled by 1.12 and 0.88. The report scales it the same way, so
+# that its window slacks are sign-off's.
 set block [ord::get_db_block]
 set routed 0
 set guided 0
@@ -48,9 +56,11 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    puts "PARASITICS $corner extract_parasitics"
+    set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    puts "PARASITICS $corner extract_parasitics, capacitance x$factor"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
     set spef build/reports/lane_report_${corner}_[pid].spef
     file mkdir [file dirname $spef]
     write_spef $spef
@@ -166,6 +176,27 @@ foreach lane {0 1 2 3 4} {
         figure lane_${lane}_launch_spread_ns [expr {[lindex $latest 0] - [lindex $earliest 0]}] max 0.8
         puts [format "LATEST lane_%d %s %.3f %s %s" $lane $corner {*}$latest]
         puts [format "EARLIEST lane_%d %s %.3f %s %s" $lane $corner {*}$earliest]
+    }
+
+    # Window of the lane's outputs against dqs_out_<lane>, as the constraints
+    # define it. Sign-off judges these slacks, so the report only lists them.
+    set outputs [get_ports $ports]
+    foreach {delay check} {max setup min hold} {
+        set paths [find_timing_paths -to $outputs -path_delay $delay -group_path_count 1000 \
+            -endpoint_path_count 1 -sort_by_slack]
+        set worst ""
+        foreach path $paths {
+            if {[get_name [get_property $path endpoint_clock]] eq "dqs_out_$lane"} {
+                set worst $path
+                break
+            }
+        }
+        if {$worst eq ""} {
+            miss "lane $lane outputs have no $check check against dqs_out_$lane"
+            continue
+        }
+        puts [format "WINDOW lane_%d %s %s %.3f %s" $lane $corner $check [get_property $worst slack] \
+            [get_full_name [get_property $worst endpoint]]]
     }
 
     # Read capture of dq_in against dqs_in_<lane>, at the flops on both strobe edges

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Clock or lane report at both corners side by side (from the project root)
+# Clock report at the slow and fast corners, or lane report at all three, side by side (from the project root)
 #   scripts/reports.sh clock|lane [fault.tcl]
 set -uo pipefail
 
@@ -31,17 +31,24 @@ run() {
     return $status
 }
 
-# One openroad session per corner, so that no latency mixes corners
-run slow &
-slow=$!
-run fast &
-fast=$!
-failed=0
-wait $slow || failed=1
-wait $fast || failed=1
+corners="slow fast"
+if [ "$report" = lane ]; then
+    corners="slow typ fast"
+fi
 
-for corner in slow fast; do
+# One openroad session per corner, so that no latency mixes corners
+pids=
+for corner in $corners; do
+    run "$corner" &
+    pids="$pids $!"
+done
+failed=0
+for pid in $pids; do
+    wait "$pid" || failed=1
+done
+
+for corner in $corners; do
     echo "== $directory/${name}_$corner.txt"
-    grep -E '^(DATABASE|FAULT|PARASITICS|FIGURE|MISS|RESULT|ELAPSED) ' "$directory/${name}_$corner.txt"
+    grep -E '^(DATABASE|FAULT|PARASITICS|FIGURE|WINDOW|MISS|RESULT|ELAPSED) ' "$directory/${name}_$corner.txt"
 done
 exit $failed

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Full sign-off of the final layout, then the project's own figures and their fault cases
+# Full sign-off of the final layout, then the project's own figures, the reset
+# check and their fault cases
 set -uo pipefail
 
 config=signoff/kulan_ddrc.toml
@@ -8,7 +9,8 @@ failed=0
 
 signoff run $config -j 8 || failed=1
 
-for target in clock-report lane-report scan-flush clock-report-fault lane-report-fault scan-flush-fault; do
+for target in clock-report lane-report scan-flush reset-x clock-report-fault lane-report-fault scan-flush-fault \
+    reset-x-fault; do
     echo "== $target"
     make --no-print-directory $target REPORT_DB=$final SCAN_DB=$final || failed=1
 done
