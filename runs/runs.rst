@@ -101,3 +101,13 @@ is the core. Overflow and DRC are blank where the stage was not reached.
      - 0
      - 2.95
      - 51,544 routed
+   * - :doc:`run9_lane_units`
+     - same as run 3
+     - global route
+     - 0.11 at the clock tree stage
+     - 0
+     - 0.08
+     - 0
+     -
+     - 2.95
+     - 47,441
