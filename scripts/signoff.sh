@@ -7,7 +7,8 @@ config=signoff/kulan_ddrc.toml
 final=build/flow/results/ihp-sg13g2/kulan_ddrc/eco/6_final.odb
 failed=0
 
-signoff run $config -j 8 || failed=1
+# The run records its figures in runs/signoff.csv, which is committed with it
+signoff run $config -j 8 --record || failed=1
 
 for target in clock-report lane-report scan-flush reset-x clock-report-fault lane-report-fault scan-flush-fault \
     reset-x-fault; do
