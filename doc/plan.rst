@@ -151,7 +151,7 @@ that estimate, because IHP has no flip-flop with an enable, so every
 window bit also needs a multiplexer, and the candidate logic grows with the
 square of the window. At 1 the design has 41,323 standard cells and the eight
 SRAMs after synthesis, and 47,190 instances after placement (run 3). The table
-below is taken from run 8's synthesized netlist, which has the same count.
+below is taken from run 10's synthesized netlist, which has the same count.
 Cells that synthesis left unnamed inside a flattened unit are counted with the
 unit whose cells they drive, or failing that the unit that drives them.
 

@@ -3,7 +3,8 @@
 REPORT_DIR ?= build/reports
 export REPORT_DIR
 
-.PHONY: clock-report lane-report clock-report-fault lane-report-fault lane-table
+.PHONY: clock-report lane-report clock-report-fault lane-report-fault lane-table \
+    integration-figures integration-figures-fault
 
 clock-report:
 	scripts/reports.sh clock
@@ -31,3 +32,27 @@ lane-report-fault:
 # at every corner; TABLE_RUN names the run that built REPORT_DB
 lane-table:
 	scripts/lane_table.sh "$(TABLE_RUN)"
+
+# Clock, port, power and drop tables of the integration notes
+# (doc/integration_clocks.rst, _ports.rst, _power.rst), from the sign-off run
+# FIGURE_SIGNOFF and the views FIGURE_VIEWS of the same layout; FIGURE_RUN
+# names the run
+FIGURE_SIGNOFF ?= build/signoff/kulan_ddrc
+FIGURE_VIEWS ?= build/views
+FIGURE_FAULT_DIR = build/figures_fault
+
+integration-figures:
+	python3 scripts/integration_figures.py --signoff $(FIGURE_SIGNOFF) --views $(FIGURE_VIEWS) --run "$(FIGURE_RUN)"
+
+# The tables must not be written from a copy of the sign-off run without its
+# typical timing report
+integration-figures-fault:
+	rm -rf $(FIGURE_FAULT_DIR)
+	mkdir -p $(FIGURE_FAULT_DIR)
+	cp -rs $(abspath $(FIGURE_SIGNOFF)) $(FIGURE_FAULT_DIR)/signoff
+	chmod -R u+w $(FIGURE_FAULT_DIR)/signoff
+	rm $(FIGURE_FAULT_DIR)/signoff/timing/func/typ_1p20V_25C/sta.tsv
+	! python3 scripts/integration_figures.py --signoff $(FIGURE_FAULT_DIR)/signoff --views $(FIGURE_VIEWS) \
+	    --run "fault case" --output $(FIGURE_FAULT_DIR)/doc > $(FIGURE_FAULT_DIR)/fault.txt 2>&1
+	grep -q 'typ_1p20V_25C/sta.tsv missing$$' $(FIGURE_FAULT_DIR)/fault.txt
+	test ! -e $(FIGURE_FAULT_DIR)/doc
