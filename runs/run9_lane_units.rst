@@ -28,15 +28,15 @@ With only that, every lane still missed at the slow corner, judged on the
 clock tree stage's database with placement parasitics and sign-off's
 constraints:
 
-=============================================== ============= ============= =============
-lane 0, setup / hold slack (ns)                   ``dq_out[0]``  ``dq_oe[0]``   worst, slow
-=============================================== ============= ============= =============
-lane root only                                     0.083/0.284  -0.225/0.365  -0.232
-drive-2 NOR for the enables                        0.083/0.284  -0.210/0.376  -0.210
-AND for the enables                                0.083/0.284  -0.071/0.377  -0.071
-AND, one buffer more on DQS                        0.175/0.189   0.022/0.281   0.022
-AND, one stage on DQ, two buffers more on DQS      0.175/0.182   0.116/0.183   0.102
-=============================================== ============= ============= =============
+============================================= ============= ============ ===========
+lane 0, setup / hold slack (ns)               ``dq_out[0]`` ``dq_oe[0]`` worst, slow
+============================================= ============= ============ ===========
+lane root only                                0.083/0.284   -0.225/0.365 -0.232
+drive-2 NOR for the enables                   0.083/0.284   -0.210/0.376 -0.210
+AND for the enables                           0.083/0.284   -0.071/0.377 -0.071
+AND, one buffer more on DQS                   0.175/0.189   0.022/0.281  0.022
+AND, one stage on DQ, two buffers more on DQS 0.175/0.182   0.116/0.183  0.102
+============================================= ============= ============ ===========
 
 The enables leave through ``a & ~scan_mode``, which synthesis built as a NOR
 with an inverted input. Its slow rising edge also slowed the port buffer behind

@@ -111,3 +111,13 @@ is the core. Overflow and DRC are blank where the stage was not reached.
      -
      - 2.95
      - 47,441
+   * - :doc:`run10_closing`
+     - elaboration stop (R3-6), netlist as run 3
+     - ECO, GDS, sign-off
+     - -0.119
+     - -0.280
+     - 0.069
+     - 0
+     - 0
+     - 2.95
+     - 51,594 routed

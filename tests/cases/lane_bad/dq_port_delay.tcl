@@ -4,6 +4,8 @@ set block [ord::get_db_block]
 set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set port [sta::sta_to_db_port [get_ports {dq_out[17]}]]
 set net [$port getNet]
+# The flow keeps the lane's port nets from repair, which also bars edits here
+$net setDoNotTouch 0
 foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} {
         lassign [[$pin getInst] getLocation] x y

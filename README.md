@@ -10,122 +10,143 @@ on a fifth lane, and each lane captures its read data on a gated strobe. The
 block is one flat level, `kulan_ddrc`, with eight `RM_IHPSG13_2P_256x32_c2_bm_bist`
 SRAMs.
 
-![Routed kulan_ddrc (run 8): the eight SRAMs in four rows against the west edge, logic in the bands between them and in the east column](runs/layout.png)
+![Placement of kulan_ddrc, run 10: the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine, its taps and the five lane clock roots](runs/placement.png)
 
-The design is **not signed off**. It is routed, streamed out and judged by a
-full `signoff run` in both modes at the slow, typical and fast corners
-(run 8, below). 27 checks pass; the misses, in the slack and electrical
-checks, stand in `signoff/pending` with their figures. The block is one flat level, so no flat
-timing script across levels is needed. The RTL is frozen at commit `856115d`.
+**Release 1.0, not signed off.** Run 10, one `make signoff` from a clean
+checkout, gives **SIGNOFF FAIL**: 27 checks pass, and slack and electrical
+miss by 0.119 ns of setup at 5 endpoints and by 3 slew pins, all at the slow
+corner. Both misses stand in `signoff/pending` with their figures and causes,
+and are open. The write lanes meet their window at every corner, hold is met
+everywhere, and DRC, LVS, antennas, IR drop, equivalence, gate-level
+simulation, crossings, coverage and mutants pass. The release note
+(`doc/release.rst`) lists the hand-off views and every open item.
 
 ## Targets
 
-Flow and sign-off figures come from run 8 (`runs/`), built with the files of
-commit `420282f` by `make gds` and `make eco`, and judged by `signoff run` and
-the project's reports on the ECO's database. Bench, coverage and mutant
-figures come from the same sign-off run. The commit after it changes only the
-names of the spine's clock nets (see the open list).
+Every figure below comes from run 10 (`runs/run10_closing.rst`): one
+`make signoff` from a clean checkout of commit `d59fec6`, which built the
+layout from the sources, signed it off with `signoff run` in `func` and
+`shift` at the slow, typical and fast corners, and ran the project's reports
+on the final database. The views, the lane table and the integration figures
+were made from that build afterwards, without rebuilding it.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | not met: WNS -0.189 ns inside the block, 10 of 15,702 endpoints | signoff, run 8 |
-| hold, slow, typical and fast corners | met | +0.065 ns inside the block (fast) | signoff, run 8 |
-| burst interval, all ranks loaded, each mix | at most 20 core cycles | 20 (reads, writes, mixed) | bench, run 8 |
-| read return, port ready | at most 11 core cycles | 7 (bypass; run 8's bench), 10 through the read-line SRAM (bench on commit `f6af5a8`) | bench |
-| clk_core insertion delay | at most 2.7 ns | 1.932 ns slow, 0.866 ns fast | clock report, run 8 |
-| clk_core skew | at most 0.6 ns | 0.374 ns slow, 0.138 ns fast | clock report, run 8 |
-| dqs_in tree skew | at most 0.5 ns | at most 0.028 ns | clock report, run 8 |
-| write lane spread, every corner | at most 0.8 ns | 0.233 to 0.690 ns slow, 0.096 to 0.278 ns fast | lane report, run 8 |
-| write lanes against the constraints' 0.4 ns window at the pins | met | not met: -0.306 ns setup, -0.309 ns hold slow, -0.076 and -0.061 ns typical; met fast | signoff, run 8 |
-| read capture (DQ valid 2.2 ns each side) | setup and hold met at both corners | setup slack at least 1.532 ns, hold at least 1.794 ns | lane report, run 8 |
-| command, address, CS, CKE | valid 10 ns each side of ck_out | met: slack at least 2.50 ns (setup) and 4.45 ns (hold) against ck_out, every corner | signoff, run 8 |
-| requestor ports | 3.3 ns in and out | constrained; the worst setup miss starts at `core1_req_addr[6]` | signoff, run 8 |
-| register port | 20 ns in and out | met | signoff, run 8 |
-| starting utilization | 53% | 54.4% at placement | floorplan check in CI |
-| static IR drop | 3% per rail | 0.105% (VDD), 0.092% (VSS), supplies on the TopMetal1 pins | signoff, run 8 |
-| slew, capacitance, fanout | Liberty limits | not met: 2 pins over slew (2.532 ns, limit 2.507), 3 over capacitance (308.5 fF, limit 300) | signoff, run 8 |
-| clock slew | 150 ps | met | signoff, run 8 |
-| DRC, LVS, antennas, routing | clean | clean | signoff, run 8 |
-| size | about 31,000 cells | 41,323 synthesized, 51,544 routed with the tree, repair and ECO cells | signoff, run 8 |
-| power (typical, workload run) | none | 93.2 mW | signoff, run 8 |
-| coverage | 90% of lines and branches | 100% of 899 lines, 98.3% of 408 branches | signoff, run 8 and CI |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | signoff, run 8 |
+| setup, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | **not met**: WNS -0.119 ns, 5 of 15,703 endpoints (`g_port[0]` pending count to `u_line/merge_word`); +0.140 ns typical, +0.154 ns fast | signoff |
+| hold, every corner and mode, ports included | met | +0.069 ns (slow, `dm_out[3]` against its strobe); +0.083 ns inside the block (fast) | signoff |
+| write lanes against the 0.4 ns window at the pins | met | setup +0.098, hold +0.069 ns slow; +0.140, +0.178 typical; +0.155 setup fast | signoff |
+| write lane spread, every corner | at most 0.8 ns | 0.143 to 0.216 ns slow, 0.091 to 0.132 ns typical, 0.066 to 0.087 ns fast (run 8: up to 0.690 slow) | lane report |
+| read capture (DQ valid 2.2 ns each side) | met at every corner | setup slack at least 1.482 ns, hold at least 1.777 ns | lane report |
+| burst interval, all ranks loaded, each mix | at most 20 core cycles | 20 (reads, writes, mixed) | bench |
+| read return, port ready | at most 11 core cycles | 7 (bypass), 10 through the read-line SRAM (bench on commit `f6af5a8`) | bench |
+| clk_core insertion delay | at most 2.7 ns | 1.936 ns slow, 0.866 ns fast | clock report |
+| clk_core skew | at most 0.6 ns | 0.335 ns slow, 0.116 ns fast | clock report |
+| port registers against the mean clock arrival | 300 ps | 0.161 ns slow (clk_core) | signoff clocks |
+| dqs_in tree skew | at most 0.5 ns | at most 0.035 ns | clock report |
+| command, address, CS, CKE | valid 10 ns each side of ck_out | met at every corner | signoff |
+| requestor ports | 3.3 ns in and out | met; worst input 1.676 ns of setup slack at typical | signoff |
+| register port | 20 ns in and out | met | signoff |
+| outline | die at most 3,022,100 um2 | 2120.64 x 1425.06 um (3,022,039 um2), frozen | signoff goals |
+| utilization | 53% at the start | 52.9% at the floorplan, 58.0% routed | floorplan log, signoff |
+| static IR drop | 3% per rail | 0.099% (1.19 mV), supplies on the TopMetal1 pins | signoff |
+| slew, capacitance, fanout | Liberty limits | **not met**: 3 slew pins at slow (SRAM `A_DIN[16]` 0.752 ns against 0.595, a lane flop's D 2.577 against 2.507); capacitance and fanout met | signoff |
+| clock slew | 150 ps | 38.9 ps | signoff |
+| DRC, LVS, antennas, routing | clean | clean (the kit's extra rules and density not run) | signoff |
+| size | about 31,000 cells (estimate corrected in the specification) | 41,323 synthesized, 51,594 routed | signoff |
+| power (typical, workload run) | none | 93.2 mW | signoff |
+| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | signoff |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff |
+
+Lane windows and capture at each corner, from the lane report on run 10's
+final database (the full table is in the integration notes):
+
+| corner | launch spread (ns) | window setup slack (ns) | window hold slack (ns) | capture setup slack (ns) | capture hold slack (ns) |
+|---|---|---|---|---|---|
+| slow | 0.143 to 0.216 | 0.098 | 0.069 | 1.482 | 1.777 |
+| typical | 0.091 to 0.132 | 0.140 | 0.178 | 1.714 | 1.907 |
+| fast | 0.066 to 0.087 | 0.154 | 0.236 | 1.833 | 1.981 |
+
+Each figure is the worst over the five lanes; the launch spread has the
+designed quarter-cycle offset of DQS removed.
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface description, review table, model description
-  and integration notes (all in `doc/`).
-- Full RTL, with `LOOKAHEAD` 1 (the value that brings the placed count nearest
-  31,000; see the specification). **RTL freeze at commit `856115d`.** No run
-  since has called for an RTL change; a later one needs a reason from a
-  report, a review or a failing test.
+- Specification (with the corrected cell estimate and the cells and area per
+  unit), interface description, review table, model description, integration
+  notes and release note, all in `doc/`.
+- Full RTL with `LOOKAHEAD` 1. **RTL freeze at commit `856115d`**; since then
+  only the stop at elaboration for `LOOKAHEAD` above 1 (R3-6), which leaves
+  the synthesized netlist unchanged (run 10's is identical to run 8's apart
+  from source attributes).
 - Self-checking testbench of twelve runs with a DRAM model, a reference model
-  of per-core ordering and phase assertions; all pass, also from random and
-  all-ones start states, and on the synthesized and routed netlists
-  (`signoff` gatesim). Line coverage 100% of 899 and branch coverage 98.3%
-  (401 of 408), checked in CI by sign-off's coverage check.
-- Murphi models of ordering and of the issue pipeline (`make model`, outside
-  CI). They pass with the window of one that the RTL is built with.
-- Constraints for `func` and `shift`, and the flow from synthesis to GDS: a
-  designed floorplan and power grid, scan replacement and 14 chains stitched
-  by domain (every flop, the five strobe domains included), the placed
-  `clk_core` spine with branches per band and taps (`flow/clock_spine.tcl`),
-  the five stock strobe trees each with its inverted branch, lane launch
-  cells at their pins, global and detailed routing with no overflow and no
-  violation, antenna repair, fill, stream-out, and an ECO stage on the routed
-  database. Each stage is saved and rerun only when the content of its
+  of per-core ordering and phase assertions. It checks every REFRESH against
+  the staggered schedule to the tCK, and covers a passed-over core on rank 3
+  and a register write abandoned by its reset. All runs pass, also from random
+  and all-ones start states and on the routed netlist (`signoff` gatesim).
+  Coverage 100% of lines and 98.8% of branches; mutants 29 of 30 and 18 of 20
+  in control (run 10, and CI).
+- Murphi models (`make model`, outside CI): every run that the RTL's window
+  of one needs passes, each weakened rule breaks its property, and the window
+  of two with port stalls fails as required (R3-6).
+- Stray strobe edges (R3-3, R3-4) are answered by requirements on the pad
+  ring and board in the integration notes, "Read strobes".
+- The flow from synthesis to GDS inside the frozen outline: designed
+  floorplan and grid, scan replacement and 14 chains, requestor port paths
+  held in the north band, the placed `clk_core` spine, each write lane built
+  as one timing unit on its own clock root, detailed routing with no
+  violation, antenna repair, and an ECO that repairs on the parasitics that
+  sign-off reads. Each stage is saved and rerun only when the content of its
   inputs changes.
-- Full `signoff run` in `func` and `shift` at the slow, typical and fast
-  corners on the ECO's layout. DRC, LVS, routing, antennas, power grid, IR
-  drop, power, equivalence, gate-level simulation, crossings, structure and
-  coverage pass (see the table).
-- Own checks, each seen to fail on its fault case: four-state reset
-  simulation in Icarus (`make reset-x`), floorplan and scan targets
-  (`make check-floorplan`), scan flush of all 14 chains at 25 MHz
-  (`make scan-flush`, passes on the placed and the final database), clock
-  report and lane report at both corners.
-- The layout picture (`make picture`, run on run 8). The hand-off views:
-  `flow/views.tcl` wrote the LEF, Liberty at three corners (a session each)
-  and the flat SDC of each mode from run 8's database, run by the same
-  commands as `make views`; that target itself was not run to its end, since
-  its prerequisites would have rebuilt the layout.
+- Run 10, one `make signoff` from a clean checkout: 27 checks pass, among
+  them DRC, LVS, routing, antennas, grid, IR drop, power, equivalence,
+  gate-level simulation, crossings, clocks, coverage, mutants and the goals.
+  The write lanes meet their window at every corner, hold is met at every
+  corner in both modes, and no capacitance limit is exceeded. The clock and
+  lane reports, the scan flush of all 14 chains and the reset check pass on
+  its database, and each fails on its fault case. The lane report's fault
+  script could not apply its fault inside `make signoff` (the port nets are
+  now kept from repair); it was fixed and run alone on the same database.
+- Hand-off views of run 10 (`make views`) read back by `make views-check`
+  (two items fail, listed below); lane table and the integration notes' clock, port and power tables
+  generated from run 10. DR-7: global route with no overflow
+  (`runs/congestion.png`) and the crossings per macro row in the run 10
+  record.
+- Own checks, each seen to fail on its fault case: reset check, elaboration
+  stop, floorplan and frozen outline, scan flush, clock and lane reports,
+  view read-back and integration figures.
 
-Open (each miss stands in `signoff/pending` with its figure):
-- Setup at the slow corner: 10 endpoints miss by up to 0.189 ns. The worst
-  runs from `core1_req_addr[6]` through an input hold delay cell and a weak
-  gate driving a net across the Q SRAM row.
-- The write lanes against the constraints' window of 0.4 ns at the pins:
-  lanes 0 and 1 spread 0.66 and 0.69 ns at the slow corner (within the 0.8 ns
-  target, outside the window), so output setup and hold miss by up to 0.31 ns
-  at the slow corner and 0.08 ns at the typical one.
-- Two slew and three capacitance misses, within sign-off's factor of 1.12 on
-  the extraction's nominal capacitance, on which the ECO repairs.
-- Run 8's database was judged after a rename of 414 clock nets that the spine
-  script had given their drivers' names (`runs/run8_clock_spine.rst`). The
-  committed script names them apart; a rebuild with it was run through the
-  clock tree stage only, with the same taps and hold buffers as run 8.
-- `make signoff` has not been run from a clean checkout in one piece: run 8
-  ran its stages (`make gds`, `make eco`, `signoff run`, the reports and
-  views) one after the other in a working copy of commit `420282f`.
-- Mutants that survive the bench, each looked at and none caught by a test
-  through the ports: `register_port.v:109` and `:134` (the held request fields
-  are stable whenever the core samples them), `read_control.v:138` (the
-  unreset beat-pair register is never read while invalid), `rank_engine.v:74`
-  (moves a refresh by 2 tCK, inside its allowance), `rank_engine.v:270` (one
-  passed-over case on rank 3) and `line_store.v:365` (a credit that is wrong
-  only while it is not read). The mutant check passes with them.
-- `make model` fails on one run, the issue pipeline with a window of two and
-  port stalls (R3-6), whose case file is not replayed by the bench, since the
-  bench cannot restart a stopped port there. The RTL is built with a window
-  of one, for which that model run passes.
-- Weaknesses found by reasoning and listed in the review table: an extra
-  strobe edge in the preamble is left to ECC (R3-3), and a read gate latch
-  that powers up open can shift the first line after power-up (R3-4).
-- Not run: the kit's extra DRC rules (left out over 10,000 cells, as at a
-  release) and DRC density; the SRAMs are black boxes in DRC and LVS. The
-  congestion map that the review table names for DR-7 is not in `runs/`.
-
+Open (each sign-off miss stands in `signoff/pending` with its figure):
+- Setup at the slow corner: 5 endpoints miss by up to 0.119 ns, all from
+  `g_port[0]`'s pending count to `u_line/merge_word`, through two
+  `sg13g2_nand3_1` gates driving 72 and 85 fF. The ECO read 0.10 ns of slack
+  there: its repair buffers have no parasitics until routed, and it does not
+  extract again after routing its changes. Three attempts so far (runs 7, 8
+  and 10) took it from -0.302 through -0.189 to -0.119 ns.
+- Slew at the slow corner: 3 pins, an SRAM address input (0.752 ns against
+  the SRAM's 0.595) and a lane flop's data input driven from the line band
+  (2.577 ns against 2.507), on nets that the ECO rerouted.
+- The lane windows are met with 0.069 ns (hold) and 0.098 ns (setup) at the
+  slow corner, less than the other corners give.
+- `make views-check` fails two items on run 10's views: at the fast corner
+  the netlist with its SPEF and flat constraints reads 0.040 ns of hold where
+  sign-off reads 0.083 ns (`func`) and 0.073 ns (`shift`), at the rank 3 queue
+  SRAM's data inputs. The views are the more pessimistic; the cause was not
+  traced. The layout and Liberty parts pass.
+- The timing models read the requestor inputs up to 0.21 ns more optimistic
+  than sign-off and the lane windows up to 0.17 ns more pessimistic (they
+  carry no derate and no common clock credit); the integration notes say to
+  take those figures from sign-off's tables.
+- `make model` runs with a time-out of 300 s per run, and two runs took up to
+  295 s on a loaded machine.
+- Mutants that survive, none of which a test through the ports can tell from
+  the design: `register_port.v:134` (the captured data equals the held value
+  in every cycle that uses it), `read_control.v:138` (the unreset beat pair is
+  reloaded on every edge and never read while invalid) and `line_store.v:365`
+  (a 2-bit credit that four missed decrements wrap back to its value).
+- Not run: the kit's extra DRC rules (left out over 10,000 cells) and DRC
+  density; the SRAMs are black boxes in DRC and LVS; the views have not been
+  used at a chip top.
 
 ## Layout of the repository
 
@@ -135,35 +156,41 @@ Open (each miss stands in `signoff/pending` with its figure):
 | `tb/` | testbench, DRAM model, reference model |
 | `model/` | Murphi models of the ordering protocol and the issue pipeline |
 | `constraints/` | SDC for both modes |
-| `flow/` | ORFS configuration and the floorplan, grid, scan, clock, lane, repair, ECO and view scripts |
-| `scripts/` | floorplan check, clock and lane reports, scan flush, reset check, path report, layout picture, CI and sign-off steps |
+| `flow/` | ORFS configuration and the floorplan, grid, scan, port band, clock, lane, repair, ECO and view scripts |
+| `scripts/` | floorplan check, clock and lane reports, lane and unit tables, view read-back, integration figures, scan flush, reset check, pictures, CI and sign-off steps |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, review table, integration notes |
-| `runs/` | run table, run records, sign-off record and the layout picture |
+| `doc/` | specification, interface, review table, integration notes, release note |
+| `runs/` | run table, run records, sign-off record and the pictures |
 | `tests/` | inputs that the checks read, and their fault cases |
 
 ## Tools and commands
 
 The project needs the installed `signoff` command (the sign-off of this
 project; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the IHP
-SG13G2 platform, Yosys, OpenROAD, Verilator, Icarus Verilog and, for
+SG13G2 platform, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and, for
 `make model`, the Debian package `rumur`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: reset check, function checks with coverage and mutants, the flow through placement, early sign-off, floorplan check and scan flush, each with its fault case |
+| `make ci` | the test command: reset check, elaboration stop, function checks with coverage and mutants, the flow through placement, early sign-off, floorplan check and scan flush, each with its fault case |
 | `make bench` | lock, design and bench checks of `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow, each stage rerun when the content of its inputs changes |
-| `make eco` | repairs on the routed database with extracted parasitics, then the final report and GDS of the eco variant |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and per-mode SDC of the final layout in `build/views/` |
-| `make signoff` | everything from a clean checkout to the ECO's GDS, then `signoff run`, the clock and lane reports, the scan flush and their fault cases |
-| `make clock-report`, `make lane-report` | clk_core insertion and skew, strobe tree skew, lane launch spread and capture slack, one session per corner (`REPORT_DB` names the database) |
+| `make eco` | repairs on the routed database with extracted parasitics scaled as sign-off reads them, then the final report and GDS of the eco variant |
+| `make signoff` | everything from a clean checkout to the ECO's GDS, then `signoff run --record`, the clock and lane reports, the scan flush, the reset check and their fault cases |
+| `make views` | GDS, LEF, netlist, SPEF and Liberty per corner and per-mode SDC of the built layout in `build/views/`, without running the flow |
+| `make views-check`, `views-check-fault` | reads the views back against the sign-off run of the same layout; the fault case moves one LEF pin |
+| `make lane-table` | `doc/lane_table.rst` from the lane report at three corners (`TABLE_RUN` names the run) |
+| `make integration-figures` | the clock, port and power tables of the integration notes from the sign-off run and the views (`FIGURE_RUN` names the run) |
+| `make clock-report`, `make lane-report` | clk_core insertion and skew, strobe tree skew, lane launch spread, window and capture slack, one session per corner (`REPORT_DB` names the database) |
 | `make scan-flush` | flushes all 14 chains at 25 MHz in Icarus on a database's netlist (`SCAN_DB`) |
-| `make clock-report-fault`, `lane-report-fault`, `scan-flush-fault`, `check-floorplan-bad`, `reset-x-fault` | each own check on a broken input, which it must fail |
+| `make clock-report-fault`, `lane-report-fault`, `scan-flush-fault`, `check-floorplan-bad`, `reset-x-fault`, `integration-figures-fault` | each own check on a broken input, which it must fail |
+| `make lookahead-stop` | the RTL must stop elaboration for `LOOKAHEAD` 2 and go through at 1 |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `make check-floorplan` | the placed design against the frozen outline, the floorplan and the scan targets |
 | `make reset-x` | four-state reset simulation: no control output unknown after reset |
-| `make picture` | draws `runs/layout.png` from the final database |
+| `make placement-picture`, `make picture` | `runs/placement.png` (cells by unit, spine and lane clocks marked) and `runs/layout.png` (routed) from the final database |
+| `make congestion-map`, `make row-crossings` | `runs/congestion.png` from the global route, and the signal nets across each macro row of the routed design |
+| `make unit-table` | `doc/unit_table.rst`, cells and area per unit of the synthesized netlist |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` holds every result and is not committed.
