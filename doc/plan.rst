@@ -629,6 +629,19 @@ pins at most 0.18 ns after their strobe edge and 0.35 ns before it. Both come
 from flops beside the south edge, so the two paths must match in clock latency
 and in output wiring.
 
+Each lane is therefore built as one timing unit. Its twelve launch flops
+(eight DQ, DM, the two enables and the DQS flop) hang on a clock root of their
+own at the lane's centre, ``clk_core_lane_N``, with two matched leaves of six
+flops, since Liberty allows eight loads; the spine balances the root like any
+tap, and the tool builds no tree below it. Every output leaves through one
+stage and an ``sg13g2_buf_4``: a buffer behind each DQ flop, the mask's
+inverter, and an AND gate for each enable. The strobe path has one buffer
+more, which puts the data ahead of the strobe, near the middle of that
+asymmetric window. The lane's cells and nets are marked dont_touch, so the
+flow's repairs cannot split a lane with a hold cell or a resize. In run 10
+the worst lane has 0.098 ns of setup and 0.069 ns of hold slack at the slow
+corner.
+
 On the read side DQ is valid 2.2 ns before and after each strobe edge at the
 pins. With the uncertainty, the strobe's delay from its pin to the capture
 flops, less the DQ delay from its pin to the same flops, must lie between

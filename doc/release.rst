@@ -69,7 +69,7 @@ item                           figure (run 10)
 setup, slow corner             -0.119 ns, 5 of 15,703 endpoints, from
                                ``g_port[0]``'s pending count to
                                ``u_line/merge_word``
-slew, slow corner              3 pins: an SRAM address input, 0.752 ns
+slew, slow corner              3 pins: an SRAM data input, 0.752 ns
                                (limit 0.595), and a lane flop's data input,
                                2.577 ns (limit 2.507)
 lane window at the slow corner met with 0.069 ns (hold) and 0.098 ns

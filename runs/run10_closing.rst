@@ -73,7 +73,7 @@ Slew and capacitance. The ECO now repairs on the extraction scaled as
 sign-off reads it (1.12 and 0.88 times the capacitance). The capacitance
 misses are gone (worst 56.3 fF at an SRAM output, limit 64). Three slew
 misses remain at the slow corner, on nets that the ECO rerouted after
-repairing on estimated loads: an SRAM address input (0.752 ns, the SRAM's
+repairing on estimated loads: an SRAM data input (0.752 ns, the SRAM's
 limit 0.595) and the data input of a lane flop whose driver sits in the line
 band 400 um away (2.577 ns, limit 2.507).
 

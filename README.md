@@ -25,7 +25,7 @@ simulation, crossings, coverage and mutants pass. The release note
 
 Every figure below comes from run 10 (`runs/run10_closing.rst`): one
 `make signoff` from a clean checkout of commit `d59fec6`, which built the
-layout from the sources, signed it off with `signoff run` in `func` and
+layout from the sources, judged it with `signoff run` in `func` and
 `shift` at the slow, typical and fast corners, and ran the project's reports
 on the final database. The views, the lane table and the integration figures
 were made from that build afterwards, without rebuilding it.
@@ -123,7 +123,7 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   there: its repair buffers have no parasitics until routed, and it does not
   extract again after routing its changes. Three attempts so far (runs 7, 8
   and 10) took it from -0.302 through -0.189 to -0.119 ns.
-- Slew at the slow corner: 3 pins, an SRAM address input (0.752 ns against
+- Slew at the slow corner: 3 pins, an SRAM data input (0.752 ns against
   the SRAM's 0.595) and a lane flop's data input driven from the line band
   (2.577 ns against 2.507), on nets that the ECO rerouted.
 - The lane windows are met with 0.069 ns (hold) and 0.098 ns (setup) at the
