@@ -34,7 +34,7 @@ slack,electrical`` on the same database reads both checks as OPEN.
 Each class of run 8's misses, at its cause
 ------------------------------------------
 
-Reproducibility. Run 8 was judged after a rename by hand and built stage by
+Reproducibility. Run 8 was judged after a one-off rename and built stage by
 stage. Run 10 is one ``make signoff`` from a clean clone, and its database
 came from the committed scripts alone.
 
