@@ -1,12 +1,19 @@
-# Last repairs on the routed block, timed on extracted parasitics
+# One round of last repairs on the routed block, timed on extracted parasitics
 #
-# Reads the routed database of the base variant and writes 6_1_fill.odb of the
-# eco variant, which the stock final report and stream-out then take over.
+# Reads ECO_INPUT (the routed database of the base variant, or the previous
+# round's) with the parasitics that eco_extract.tcl wrote for it under the
+# stem ECO_STEM, and writes ECO_OUTPUT. The last round writes 6_1_fill.odb of
+# the eco variant, which the stock final report and stream-out then take over.
 # Timing uses the flow's constraints at the slow and fast corners, loaded
 # together, with the forwarded clocks left out as in every flow stage.
+#
+# Repair buffers carry no parasitics until they are routed and extracted
+# (EST-0027), so a round can leave misses on the nets that it routed; the next
+# round reads them extracted.
 
-set base $::env(ECO_BASE)
 set results $::env(RESULTS_DIR)
+set stem $::env(ECO_STEM)
+set output $::env(ECO_OUTPUT)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 
@@ -15,7 +22,7 @@ read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
-read_db $base/6_final.odb
+read_db $::env(ECO_INPUT)
 source $::env(FLOW_DIR)/fastroute.tcl
 source $::env(FLOW_DIR)/global_route.tcl
 
@@ -27,13 +34,25 @@ source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Extracted parasitics, scaled to each corner as sign-off reads them
-read_spef -corner slow $results/eco_before_slow.spef
-read_spef -corner fast $results/eco_before_fast.spef
+read_spef -corner slow $results/${stem}_slow.spef
+read_spef -corner fast $results/${stem}_fast.spef
 
-puts "ECO: before"
+puts "ECO: before ($::env(ECO_INPUT))"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# A round whose input meets every limit in its own timing leaves the layout
+# as it is: it reads the extracted parasitics of that very layout.
+set misses [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+if {[tcl::mathop::+ {*}$misses] == 0} {
+    utl::info FLW 963 "ECO: nothing to repair, the layout is kept as it is"
+    write_db $output
+    write_sdc -no_timestamp [file rootname $output].sdc
+    exit
+}
+utl::info FLW 964 "ECO: setup, hold, slew, capacitance and fanout misses: $misses"
 
 # Every instance as routed, to find what the repairs touch
 set block [ord::get_db_block]
@@ -45,10 +64,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Drive-1 gates on nets of more than 400 um get their drive-2 twin. The worst
-# slopes of run 8 came from such gates across a macro row.
-set long_net [expr {400 * [$block getDbUnitsPerMicron]}]
+# Drive-1 gates on nets of more than 250 um get their drive-2 twin, and those
+# without a twin (nand3_1, o21ai_1 and the like) get a buf_4 beside them that
+# drives the long wire. Run 10 missed setup through two nand3_1 gates driving
+# 70 and 85 fF, and slew where an o21ai_1 drove 173 fF to a lane flop.
+# Hold delay cells keep their weak drive. Each repair further down times a
+# net that it changed without wire, so these rules come first.
+set long_net [expr {250 * [$block getDbUnitsPerMicron]}]
 set upsized 0
+set isolate {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] < 2} {
         continue
@@ -63,17 +87,29 @@ foreach net [$block getNets] {
         }
         set inst [$iterm getInst]
         set name [[$inst getMaster] getName]
-        if {[$inst isDoNotTouch] || [$inst findITerm CLK] ne "NULL" || ![regsub {_1$} $name _2 twin]} {
+        if {[$inst isDoNotTouch] || [$inst findITerm CLK] ne "NULL" || [string match *dlygate* $name]
+            || ![regsub {_1$} $name _2 twin]} {
             continue
         }
         set stronger [[ord::get_db] findMaster $twin]
         if {$stronger ne "NULL" && $twin ni $::env(DONT_USE_CELLS)} {
             $inst swapMaster $stronger
             incr upsized
+        } elseif {$stronger eq "NULL"} {
+            lappend isolate $net $inst
         }
     }
 }
-utl::info FLW 962 "ECO: $upsized drive-1 gates on long nets made drive 2"
+set scale [expr {double([$block getDbUnitsPerMicron])}]
+set count 0
+foreach {net inst} $isolate {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+        -location [list [expr {$x / $scale}] [expr {$y / $scale}]] \
+        -buffer_name ${stem}_drive_$count -net_name ${stem}_drive_net_$count
+    incr count
+}
+utl::info FLW 962 "ECO: $upsized drive-1 gates on long nets made drive 2, $count without a twin buffered"
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
@@ -104,7 +140,7 @@ dict for {name net} $touched {
 utl::info FLW 960 "ECO: [dict size $touched] nets routed again"
 
 global_route -end_incremental
-set route_args [list -output_drc $results/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $results/${stem}_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
 # Rerouted long nets can break the antenna rule again
@@ -118,5 +154,5 @@ while {[check_antennas] && $rounds < 3} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-write_db $results/6_1_fill.odb
-write_sdc -no_timestamp $results/6_1_fill.sdc
+write_db $output
+write_sdc -no_timestamp [file rootname $output].sdc

@@ -76,13 +76,25 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
 # Last repairs on the routed database, timed on extracted parasitics, as the
-# eco variant; the stock final report and stream-out then run on it
+# eco variant; the stock final report and stream-out then run on it. Round 1
+# repairs the base layout; each later round extracts the round before it, with
+# its repair buffers routed, and repairs what that shows, or keeps the layout
+# when nothing misses.
 include flow/eco.mk
+
+ECO_EXTRACT = $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
+ECO_ROUND = $(ECO_ORFS) NUM_CORES=8 RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/ECO.sha
 	rm -rf $(ECO_RESULTS)
-	$(ECO_ORFS) ECO_BASE=$(FLOW_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract run
-	$(ECO_ORFS) NUM_CORES=8 ECO_BASE=$(FLOW_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ECO_EXTRACT) ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_STEM=eco_before RUN_LOG_NAME_STEM=6_0_eco_extract run
+	$(ECO_ROUND) ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_STEM=eco_before ECO_OUTPUT=$(ECO_RESULTS)/eco_1.odb \
+	    RUN_LOG_NAME_STEM=6_0_eco run
+	$(ECO_EXTRACT) ECO_INPUT=$(ECO_RESULTS)/eco_1.odb ECO_STEM=eco_1 RUN_LOG_NAME_STEM=6_0_eco_extract_2 run
+	$(ECO_ROUND) ECO_INPUT=$(ECO_RESULTS)/eco_1.odb ECO_STEM=eco_1 ECO_OUTPUT=$(ECO_RESULTS)/eco_2.odb \
+	    RUN_LOG_NAME_STEM=6_0_eco_2 run
+	$(ECO_EXTRACT) ECO_INPUT=$(ECO_RESULTS)/eco_2.odb ECO_STEM=eco_2 RUN_LOG_NAME_STEM=6_0_eco_extract_3 run
+	$(ECO_ROUND) ECO_INPUT=$(ECO_RESULTS)/eco_2.odb ECO_STEM=eco_2 ECO_OUTPUT=$@ RUN_LOG_NAME_STEM=6_0_eco_3 run
 	test -f $@
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
@@ -106,7 +118,7 @@ clean-flow:
 # missing. VIEW_RESULTS names another finished layout.
 VIEW_DIR = build/views
 VIEW_RESULTS ?= $(ECO_RESULTS)
-VIEW_FILES = 6_final.odb 6_final.gds 6_final.v
+VIEW_FILES = 6_final.odb 6_final.gds
 VIEW_SESSION = env VIEW_DB=$(VIEW_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) PROJECT_DIR=$(CURDIR) \
   FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 2 flow/views.tcl
 
@@ -127,8 +139,7 @@ views:
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; [ $$failed -eq 0 ]
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/kulan_ddrc.gds
-	cp $(VIEW_RESULTS)/6_final.v $(VIEW_DIR)/kulan_ddrc.v
-	for view in kulan_ddrc.lef kulan_ddrc_slow.lib kulan_ddrc_typ.lib kulan_ddrc_fast.lib \
+	for view in kulan_ddrc.v kulan_ddrc.lef kulan_ddrc_slow.lib kulan_ddrc_typ.lib kulan_ddrc_fast.lib \
 	    kulan_ddrc_slow.spef kulan_ddrc_typ.spef kulan_ddrc_fast.spef kulan_ddrc_func.sdc kulan_ddrc_shift.sdc; do \
 	    test -s $(VIEW_DIR)/$$view || { echo "views: $$view missing" >&2; exit 1; }; \
 	done

@@ -74,6 +74,32 @@ delete_generated_clock [get_clocks {ck_out dqs_out_*}]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name kulan_ddrc_$corner $directory/kulan_ddrc_$corner.lib
 
+# Netlist for timing at the top
+#
+# It keeps every cell with a signal pin, the antenna diodes too, since the
+# SPEF names their pins. Without them (the stock netlist of the final stage),
+# OpenSTA timed the diodes' nets without their wire delay, and fast-corner
+# hold read 43 ps worse than sign-off on run 10. Fill and decap cells, which
+# have only supply pins, are left out.
+if {$corner eq "typ"} {
+    set supply_only {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set signal 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} {
+                    set signal 1
+                    break
+                }
+            }
+            if {!$signal} {
+                lappend supply_only [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $supply_only $directory/kulan_ddrc.v
+}
+
 # Abstract, with the supply straps as the TopMetal1 pins
 #
 # write_abstract_lef blocks every layer that holds a shape, TopMetal1 too,
