@@ -33,7 +33,22 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Extracted parasitics, scaled to each corner as sign-off reads them
+# Every instance as routed, to find what the repairs touch
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Extracted parasitics, scaled to each corner as sign-off reads them. A net
+# that a repair changes loses them and is timed without wire (EST-0027) until
+# the next round extracts it: a second round on run 10's result read
+# +0.022 ns where sign-off then read -0.080. (A placement estimate for those
+# nets stopped the resizer: EST-0104 after a cell swap, GRT-0703 in
+# repair_timing.)
 read_spef -corner slow $results/${stem}_slow.spef
 read_spef -corner fast $results/${stem}_fast.spef
 
@@ -48,29 +63,24 @@ set misses [list [sta::endpoint_violation_count max] [sta::endpoint_violation_co
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 if {[tcl::mathop::+ {*}$misses] == 0} {
     utl::info FLW 963 "ECO: nothing to repair, the layout is kept as it is"
-    write_db $output
+    file copy -force $::env(ECO_INPUT) $output
     write_sdc -no_timestamp [file rootname $output].sdc
     exit
 }
 utl::info FLW 964 "ECO: setup, hold, slew, capacitance and fanout misses: $misses"
 
-# Every instance as routed, to find what the repairs touch
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# Drive-1 gates on nets of more than 250 um get their drive-2 twin, and those
-# without a twin (nand3_1, o21ai_1 and the like) get a buf_4 beside them that
-# drives the long wire. Run 10 missed setup through two nand3_1 gates driving
-# 70 and 85 fF, and slew where an o21ai_1 drove 173 fF to a lane flop.
-# Hold delay cells keep their weak drive. Each repair further down times a
-# net that it changed without wire, so these rules come first.
-set long_net [expr {250 * [$block getDbUnitsPerMicron]}]
+# Drive-1 gates on nets of more than 400 um get their drive-2 twin. A gate
+# without a twin (nand3_1, o21ai_1 and the like) on a net of more than 150 um
+# gets a buf_4 beside it that drives the wire, where its output has less than
+# the ECO's setup margin or a slew over 1.5 ns: run 10 missed setup through
+# two nand3_1 gates driving 70 and 85 fF, and slew where an o21ai_1 drove
+# 173 fF to a lane flop. These are decided on the extracted parasitics,
+# before any change. Hold delay cells keep their weak drive. Only those nets
+# are touched, since every net that the ECO changes is routed again: a trial
+# round that upsized 393 gates and buffered 191 on every net over 250 um
+# rerouted 2,516 nets, and a 578 um net came back with three times its
+# capacitance (setup -0.507 ns in sign-off).
+set dbu [$block getDbUnitsPerMicron]
 set upsized 0
 set isolate {}
 foreach net [$block getNets] {
@@ -78,7 +88,8 @@ foreach net [$block getNets] {
         continue
     }
     set box [$net getTermBBox]
-    if {[$box dx] + [$box dy] < $long_net} {
+    set length [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    if {$length < 150} {
         continue
     }
     foreach iterm [$net getITerms] {
@@ -92,20 +103,27 @@ foreach net [$block getNets] {
             continue
         }
         set stronger [[ord::get_db] findMaster $twin]
-        if {$stronger ne "NULL" && $twin ni $::env(DONT_USE_CELLS)} {
-            $inst swapMaster $stronger
-            incr upsized
-        } elseif {$stronger eq "NULL"} {
+        if {$stronger ne "NULL"} {
+            if {$length > 400 && $twin ni $::env(DONT_USE_CELLS)} {
+                $inst swapMaster $stronger
+                incr upsized
+            }
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} {
+            utl::error FLW 965 "no timing pin for [$inst getName]"
+        }
+        if {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN) || [get_property $pin slew_max] > 1.5} {
             lappend isolate $net $inst
         }
     }
 }
-set scale [expr {double([$block getDbUnitsPerMicron])}]
 set count 0
 foreach {net inst} $isolate {
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
-        -location [list [expr {$x / $scale}] [expr {$y / $scale}]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name ${stem}_drive_$count -net_name ${stem}_drive_net_$count
     incr count
 }
