@@ -112,7 +112,7 @@ foreach net [$block getNets] {
         }
         set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
         if {$pin eq ""} {
-            utl::error FLW 965 "no timing pin for [$inst getName]"
+            utl::error FLW 969 "no timing pin for [$inst getName]"
         }
         if {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN) || [get_property $pin slew_max] > 1.5} {
             lappend isolate $net $inst
@@ -132,7 +132,26 @@ utl::info FLW 962 "ECO: $upsized drive-1 gates on long nets made drive 2, $count
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Cells that the repairs left as they were stay where they are: only new and
+# resized cells are legalised, so that few nets beyond the repaired ones are
+# routed again.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+        continue
+    }
+    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+utl::info FLW 961 "ECO: [llength $locked] unchanged cells held in place during legalisation"
 
 # Nets of new, moved or resized cells are routed again
 set touched [dict create]
