@@ -638,8 +638,8 @@ stage and an ``sg13g2_buf_4``: a buffer behind each DQ flop, the mask's
 inverter, and an AND gate for each enable. The strobe path has one buffer
 more, which puts the data ahead of the strobe, near the middle of that
 asymmetric window. The lane's cells and nets are marked dont_touch, so the
-flow's repairs cannot split a lane with a hold cell or a resize. In run 10
-the worst lane has 0.098 ns of setup and 0.069 ns of hold slack at the slow
+flow's repairs cannot split a lane with a hold cell or a resize. In run 12
+the worst lane has 0.097 ns of setup and 0.074 ns of hold slack at the slow
 corner.
 
 On the read side DQ is valid 2.2 ns before and after each strobe edge at the

@@ -1,12 +1,13 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of kulan_ddrc is the layout of run 10, built by one ``make
-signoff`` from a clean checkout of commit ``d59fec6`` and judged by the
+Release 1.1 of kulan_ddrc is the layout of run 12, built by one ``make
+signoff`` from a clean checkout of commit ``6dc53ef`` and judged by the
 ``signoff`` command in ``func`` and ``shift`` at the slow, typical and fast
-corners. Sign-off does not pass: the verdict is SIGNOFF FAIL with two misses
-at the slow corner, listed below, which stand in ``signoff/pending``. The
-block is released to chip integration with these items open.
+corners. The verdict is SIGNOFF PASS, with nothing on the pending list. It
+replaces release 1.0 (run 10), which missed setup and slew at the slow
+corner; the RTL and the flow up to the routed base layout are unchanged, and
+only the ECO differs ("Run 11: ECO rounds on extracted parasitics").
 
 Hand-off views
 --------------
@@ -51,35 +52,30 @@ target                          builds
 Sign-off
 --------
 
-Run 10 passed 27 checks: lock, design, size, structure, coverage, grid,
+Run 12 passed 29 checks: lock, design, size, structure, coverage, grid,
 crossings, bench, placement, macros, equivalence, parasitics, antennas,
-corners, routing, power, exceptions, clocks, constraints, SDC, IR drop,
-gate-level simulation, RTL, LVS, mutants, DRC and goals. Slack and
-electrical failed. The project's own checks on the same database passed:
-the clock report, the lane report at three corners, the scan flush of all
-14 chains at 25 MHz and the reset check, each also failing on its fault
-case. The figures are in the README and in the run 10 record.
+corners, electrical, slack, routing, power, exceptions, clocks, constraints,
+SDC, IR drop, gate-level simulation, RTL, LVS, mutants, DRC and goals. The
+checks frozen, rebuilt, levels and faults had nothing to judge, and record
+wrote its figures to ``runs/signoff.csv``. The project's own checks on the
+same database passed: the clock report, the lane report at three corners,
+the scan flush of all 14 chains at 25 MHz and the reset check, each also
+failing on its fault case. The figures are in the README and in the run 12
+record.
 
 Open items
 ----------
 
+Nothing that sign-off judges is open. These remain outside it:
+
 ============================== ==============================================
-item                           figure (run 10)
+item                           state (run 12)
 ============================== ==============================================
-setup, slow corner             -0.119 ns, 5 of 15,703 endpoints, from
-                               ``g_port[0]``'s pending count to
-                               ``u_line/merge_word``
-slew, slow corner              3 pins: an SRAM data input, 0.752 ns
-                               (limit 0.595), and a lane flop's data input,
-                               2.577 ns (limit 2.507)
-lane window at the slow corner met with 0.069 ns (hold) and 0.098 ns
-                               (setup)
-view read-back                 fast hold 0.040 ns in the views against
-                               0.083 ns in sign-off, at the rank 3 queue
-                               SRAM's data inputs; cause not traced
-timing models                  input slacks up to 0.21 ns more optimistic,
+timing models                  input slacks up to 0.20 ns more optimistic,
                                lane windows up to 0.17 ns more pessimistic
-                               than sign-off's
+                               than sign-off's (negative at the slow corner
+                               in the models); take both from sign-off's
+                               tables in the integration notes
 DRC                            the kit's extra rules and density not run;
                                SRAMs are black boxes in DRC and LVS
 chip top                       the views have not been used at a top

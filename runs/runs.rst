@@ -121,3 +121,23 @@ is the core. Overflow and DRC are blank where the stage was not reached.
      - 0
      - 2.95
      - 51,594 routed
+   * - :doc:`run11_eco_rounds`
+     - as run 10
+     - ECO in three rounds, GDS, sign-off
+     - +0.097
+     - 0
+     - 0.074
+     - 0
+     - 0
+     - 2.95
+     - 51,678 routed
+   * - :doc:`run12_signoff_pass`
+     - as run 10
+     - SIGNOFF PASS, the closing run
+     - +0.097
+     - 0
+     - 0.074
+     - 0
+     - 0
+     - 2.95
+     - 51,678 routed

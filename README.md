@@ -10,21 +10,21 @@ on a fifth lane, and each lane captures its read data on a gated strobe. The
 block is one flat level, `kulan_ddrc`, with eight `RM_IHPSG13_2P_256x32_c2_bm_bist`
 SRAMs.
 
-![Placement of kulan_ddrc, run 10: the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine, its taps and the five lane clock roots](runs/placement.png)
+![Placement of kulan_ddrc, run 12: the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine, its taps and the five lane clock roots](runs/placement.png)
 
-**Release 1.0, not signed off.** Run 10, one `make signoff` from a clean
-checkout, gives **SIGNOFF FAIL**: 27 checks pass, and slack and electrical
-miss by 0.119 ns of setup at 5 endpoints and by 3 slew pins, all at the slow
-corner. Both misses stand in `signoff/pending` with their figures and causes,
-and are open. The write lanes meet their window at every corner, hold is met
-everywhere, and DRC, LVS, antennas, IR drop, equivalence, gate-level
-simulation, crossings, coverage and mutants pass. The release note
-(`doc/release.rst`) lists the hand-off views and every open item.
+**Release 1.1, signed off.** Run 12, one `make signoff` from a clean
+checkout, gives **SIGNOFF PASS**: 29 checks pass in `func` and `shift` at
+the slow, typical and fast corners, and none is pending. Setup is met with
++0.190 ns inside the block and +0.097 ns at the write lanes'
+pins, hold with +0.073 ns, and no slew, capacitance or fanout limit is
+exceeded. The clock and lane reports, the scan flush of all 14 chains and
+the reset check pass on the same database. The release note
+(`doc/release.rst`) lists the hand-off views and what is left open.
 
 ## Targets
 
-Every figure below comes from run 10 (`runs/run10_closing.rst`): one
-`make signoff` from a clean checkout of commit `d59fec6`, which built the
+Every figure below comes from run 12 (`runs/run12_signoff_pass.rst`): one
+`make signoff` from a clean checkout of commit `6dc53ef`, which built the
 layout from the sources, judged it with `signoff run` in `func` and
 `shift` at the slow, typical and fast corners, and ran the project's reports
 on the final database. The views, the lane table and the integration figures
@@ -32,39 +32,39 @@ were made from that build afterwards, without rebuilding it.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | **not met**: WNS -0.119 ns, 5 of 15,703 endpoints (`g_port[0]` pending count to `u_line/merge_word`); +0.140 ns typical, +0.154 ns fast | signoff |
-| hold, every corner and mode, ports included | met | +0.069 ns (slow, `dm_out[3]` against its strobe); +0.083 ns inside the block (fast) | signoff |
-| write lanes against the 0.4 ns window at the pins | met | setup +0.098, hold +0.069 ns slow; +0.140, +0.178 typical; +0.155 setup fast | signoff |
-| write lane spread, every corner | at most 0.8 ns | 0.143 to 0.216 ns slow, 0.091 to 0.132 ns typical, 0.066 to 0.087 ns fast (run 8: up to 0.690 slow) | lane report |
-| read capture (DQ valid 2.2 ns each side) | met at every corner | setup slack at least 1.482 ns, hold at least 1.777 ns | lane report |
+| setup, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | met: +0.190 ns inside the block (`u_line/word_index` to a read-line SRAM address), +0.097 ns at the write lane pins; +0.139 ns typical, +0.156 ns fast | signoff |
+| hold, every corner and mode, ports included | met | +0.073 ns (`shift`, fast, `dq_in[35]`); `func` +0.074 ns (slow, `dm_out[3]` against its strobe) | signoff |
+| write lanes against the 0.4 ns window at the pins | met | setup +0.097, hold +0.074 ns slow; +0.139, +0.180 typical; +0.156 setup fast | signoff |
+| write lane spread, every corner | at most 0.8 ns | 0.145 to 0.211 ns slow, 0.093 to 0.129 ns typical, 0.066 to 0.086 ns fast (run 8: up to 0.690 slow) | lane report |
+| read capture (DQ valid 2.2 ns each side) | met at every corner | setup slack at least 1.481 ns, hold at least 1.778 ns | lane report |
 | burst interval, all ranks loaded, each mix | at most 20 core cycles | 20 (reads, writes, mixed) | bench |
 | read return, port ready | at most 11 core cycles | 7 (bypass), 10 through the read-line SRAM (bench on commit `f6af5a8`) | bench |
-| clk_core insertion delay | at most 2.7 ns | 1.936 ns slow, 0.866 ns fast | clock report |
-| clk_core skew | at most 0.6 ns | 0.335 ns slow, 0.116 ns fast | clock report |
-| port registers against the mean clock arrival | 300 ps | 0.161 ns slow (clk_core) | signoff clocks |
-| dqs_in tree skew | at most 0.5 ns | at most 0.035 ns | clock report |
+| clk_core insertion delay | at most 2.7 ns | 1.936 ns slow, 0.864 ns fast | clock report |
+| clk_core skew | at most 0.6 ns | 0.336 ns slow, 0.114 ns fast | clock report |
+| port registers against the mean clock arrival | 300 ps | 0.168 ns slow (clk_core) | signoff clocks |
+| dqs_in tree skew | at most 0.5 ns | at most 0.030 ns | clock report |
 | command, address, CS, CKE | valid 10 ns each side of ck_out | met at every corner | signoff |
-| requestor ports | 3.3 ns in and out | met; worst input 1.676 ns of setup slack at typical | signoff |
+| requestor ports | 3.3 ns in and out | met; worst input 1.668 ns of setup slack at typical | signoff |
 | register port | 20 ns in and out | met | signoff |
 | outline | die at most 3,022,100 um2 | 2120.64 x 1425.06 um (3,022,039 um2), frozen | signoff goals |
-| utilization | 53% at the start | 52.9% at the floorplan, 58.0% routed | floorplan log, signoff |
+| utilization | 53% at the start | 52.9% at the floorplan, 58.1% routed | floorplan log, signoff |
 | static IR drop | 3% per rail | 0.099% (1.19 mV), supplies on the TopMetal1 pins | signoff |
-| slew, capacitance, fanout | Liberty limits | **not met**: 3 slew pins at slow (SRAM `A_DIN[16]` 0.752 ns against 0.595, a lane flop's D 2.577 against 2.507); capacitance and fanout met | signoff |
-| clock slew | 150 ps | 38.9 ps | signoff |
+| slew, capacitance, fanout | Liberty limits | met: worst slew 0.505 ns at an SRAM `B_MEN` (limit 0.595), capacitance 56.3 fF (limit 64), fanout 8 (limit 8) | signoff |
+| clock slew | 150 ps | 34.3 ps | signoff |
 | DRC, LVS, antennas, routing | clean | clean (the kit's extra rules and density not run) | signoff |
-| size | about 31,000 cells (estimate corrected in the specification) | 41,323 synthesized, 51,594 routed | signoff |
-| power (typical, workload run) | none | 93.2 mW | signoff |
+| size | about 31,000 cells (estimate corrected in the specification) | 41,323 synthesized, 51,678 routed | signoff |
+| power (typical, workload run) | none | 93.25 mW | signoff |
 | coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | signoff |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff |
 
-Lane windows and capture at each corner, from the lane report on run 10's
+Lane windows and capture at each corner, from the lane report on run 12's
 final database (the full table is in the integration notes):
 
 | corner | launch spread (ns) | window setup slack (ns) | window hold slack (ns) | capture setup slack (ns) | capture hold slack (ns) |
 |---|---|---|---|---|---|
-| slow | 0.143 to 0.216 | 0.098 | 0.069 | 1.482 | 1.777 |
-| typical | 0.091 to 0.132 | 0.140 | 0.178 | 1.714 | 1.907 |
-| fast | 0.066 to 0.087 | 0.154 | 0.236 | 1.833 | 1.981 |
+| slow | 0.145 to 0.211 | 0.097 | 0.074 | 1.481 | 1.778 |
+| typical | 0.093 to 0.129 | 0.139 | 0.180 | 1.713 | 1.907 |
+| fast | 0.066 to 0.086 | 0.156 | 0.237 | 1.833 | 1.981 |
 
 Each figure is the worst over the five lanes; the launch spread has the
 designed quarter-cycle offset of DQS removed.
@@ -85,7 +85,7 @@ Closed:
   and a register write abandoned by its reset. All runs pass, also from random
   and all-ones start states and on the routed netlist (`signoff` gatesim).
   Coverage 100% of lines and 98.8% of branches; mutants 29 of 30 and 18 of 20
-  in control (run 10, and CI).
+  in control (run 12, and CI).
 - Murphi models (`make model`, outside CI): every run that the RTL's window
   of one needs passes, each weakened rule breaks its property, and the window
   of two with port stalls fails as required (R3-6).
@@ -95,48 +95,37 @@ Closed:
   floorplan and grid, scan replacement and 14 chains, requestor port paths
   held in the north band, the placed `clk_core` spine, each write lane built
   as one timing unit on its own clock root, detailed routing with no
-  violation, antenna repair, and an ECO that repairs on the parasitics that
-  sign-off reads. Each stage is saved and rerun only when the content of its
-  inputs changes.
-- Run 10, one `make signoff` from a clean checkout: 27 checks pass, among
-  them DRC, LVS, routing, antennas, grid, IR drop, power, equivalence,
-  gate-level simulation, crossings, clocks, coverage, mutants and the goals.
-  The write lanes meet their window at every corner, hold is met at every
-  corner in both modes, and no capacitance limit is exceeded. The clock and
-  lane reports, the scan flush of all 14 chains and the reset check pass on
-  its database, and each fails on its fault case. The lane report's fault
-  script could not apply its fault inside `make signoff` (the port nets are
-  now kept from repair); it was fixed and run alone on the same database.
-- Hand-off views of run 10 (`make views`) read back by `make views-check`
-  (two items fail, listed below); lane table and the integration notes' clock, port and power tables
-  generated from run 10. DR-7: global route with no overflow
-  (`runs/congestion.png`) and the crossings per macro row in the run 10
-  record.
+  violation, antenna repair, and an ECO of up to three rounds, each
+  repairing on the extraction of the layout before it, scaled as sign-off
+  reads it, and routing again only the nets that it changed. Each stage is
+  saved and rerun only when the content of its inputs changes.
+- Run 12, one `make signoff` from a clean checkout: **SIGNOFF PASS**, 29
+  checks pass and none is pending. Setup, hold, slew, capacitance and
+  fanout are met at every corner in both modes, ports and write lanes
+  included. The clock and lane reports, the scan flush of all 14 chains and
+  the reset check pass on its database, and each fails on its fault case;
+  the whole `make signoff` target ended without error.
+- The misses of run 10 (setup -0.119 ns at 5 endpoints, 3 slew pins), each
+  at its cause: the ECO repaired once and routed its changes without
+  extracting them again (run 11 record).
+- Hand-off views of run 12 (`make views`) read back by `make views-check`,
+  which passes: the layout part, the netlist with its SPEF within 0.006 ns of sign-off in both modes at every corner, and all 108 Liberty paths within their allowance. Lane table and the integration notes' clock,
+  port and power tables generated from run 12. DR-7: global route with no
+  overflow (`runs/congestion.png`) and the crossings per macro row in the
+  run 12 record.
 - Own checks, each seen to fail on its fault case: reset check, elaboration
   stop, floorplan and frozen outline, scan flush, clock and lane reports,
   view read-back and integration figures.
 
-Open (each sign-off miss stands in `signoff/pending` with its figure):
-- Setup at the slow corner: 5 endpoints miss by up to 0.119 ns, all from
-  `g_port[0]`'s pending count to `u_line/merge_word`, through two
-  `sg13g2_nand3_1` gates driving 72 and 85 fF. The ECO read 0.10 ns of slack
-  there: its repair buffers have no parasitics until routed, and it does not
-  extract again after routing its changes. Three attempts so far (runs 7, 8
-  and 10) took it from -0.302 through -0.189 to -0.119 ns.
-- Slew at the slow corner: 3 pins, an SRAM data input (0.752 ns against
-  the SRAM's 0.595) and a lane flop's data input driven from the line band
-  (2.577 ns against 2.507), on nets that the ECO rerouted.
-- The lane windows are met with 0.069 ns (hold) and 0.098 ns (setup) at the
-  slow corner, less than the other corners give.
-- `make views-check` fails two items on run 10's views: at the fast corner
-  the netlist with its SPEF and flat constraints reads 0.040 ns of hold where
-  sign-off reads 0.083 ns (`func`) and 0.073 ns (`shift`), at the rank 3 queue
-  SRAM's data inputs. The views are the more pessimistic; the cause was not
-  traced. The layout and Liberty parts pass.
-- The timing models read the requestor inputs up to 0.21 ns more optimistic
+Open (nothing is on the pending list):
+- The write lanes meet their window with 0.074 ns (hold) and 0.097 ns
+  (setup) at the slow corner, the least margin in the block; the chip's
+  routing from these pins to the pads must stay matched within each lane.
+- The timing models read the requestor inputs up to 0.20 ns more optimistic
   than sign-off and the lane windows up to 0.17 ns more pessimistic (they
-  carry no derate and no common clock credit); the integration notes say to
-  take those figures from sign-off's tables.
+  carry no derate and no common clock credit, so the slow-corner lane
+  windows read negative in the models); the integration notes say to take
+  those figures from sign-off's tables.
 - `make model` runs with a time-out of 300 s per run, and two runs took up to
   295 s on a loaded machine.
 - Mutants that survive, none of which a test through the ports can tell from
@@ -175,7 +164,7 @@ SG13G2 platform, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and, for
 | `make ci` | the test command: reset check, elaboration stop, function checks with coverage and mutants, the flow through placement, early sign-off, floorplan check and scan flush, each with its fault case |
 | `make bench` | lock, design and bench checks of `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow, each stage rerun when the content of its inputs changes |
-| `make eco` | repairs on the routed database with extracted parasitics scaled as sign-off reads them, then the final report and GDS of the eco variant |
+| `make eco` | up to three repair rounds on the routed database, each on the extraction of the round before, scaled as sign-off reads it, routing again only the nets that it changed; then the final report and GDS of the eco variant |
 | `make signoff` | everything from a clean checkout to the ECO's GDS, then `signoff run --record`, the clock and lane reports, the scan flush, the reset check and their fault cases |
 | `make views` | GDS, LEF, netlist, SPEF and Liberty per corner and per-mode SDC of the built layout in `build/views/`, without running the flow |
 | `make views-check`, `views-check-fault` | reads the views back against the sign-off run of the same layout; the fault case moves one LEF pin |
