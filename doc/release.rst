@@ -60,8 +60,9 @@ checks frozen, rebuilt, levels and faults had nothing to judge, and record
 wrote its figures to ``runs/signoff.csv``. The project's own checks on the
 same database passed: the clock report, the lane report at three corners,
 the scan flush of all 14 chains at 25 MHz and the reset check, each also
-failing on its fault case. The figures are in the README and in the run 12
-record.
+failing on its fault case. ``signoff run --release`` on the same build,
+run afterwards, passed 30 checks, its record equal to ``runs/signoff.csv``.
+The figures are in the README and in the run 12 record.
 
 Open items
 ----------

@@ -40,6 +40,14 @@ Sign-off::
 grid, crossings, exceptions, constrained, sdc, rtl, power and goals stand
 for "...".) ``runs/signoff.csv`` is the record that this run wrote.
 
+Afterwards, on the same build and without rebuilding it, ``signoff run
+--release -j 6 --out build/signoff/release`` (the release bars, under
+which nothing may be open) also passed, and its record check found the
+figures equal to the committed ``runs/signoff.csv``::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS kulan_ddrc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The layout is the same as run 11's: every stage of the base wrote the same
 figures, and the three ECO rounds printed the same lines (round 1: 445
 gates upsized, 67 buffered, 103 hold buffers, 1,473 nets routed again;

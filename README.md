@@ -18,8 +18,9 @@ the slow, typical and fast corners, and none is pending. Setup is met with
 +0.190 ns inside the block and +0.097 ns at the write lanes'
 pins, hold with +0.073 ns, and no slew, capacitance or fanout limit is
 exceeded. The clock and lane reports, the scan flush of all 14 chains and
-the reset check pass on the same database. The release note
-(`doc/release.rst`) lists the hand-off views and what is left open.
+the reset check pass on the same database, and `signoff run --release`
+on that build passes too. The release note (`doc/release.rst`) lists the
+hand-off views and what is left open.
 
 ## Targets
 
