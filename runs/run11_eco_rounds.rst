@@ -49,6 +49,10 @@ Two trials on run 10's database, before this run:
   read -0.507 ns of setup at 28 endpoints and 301.9 fF against 300 at a
   ``u_line/capture_data`` output. Rules over many nets are harmful here,
   since every net that the ECO touches is routed again.
+- A round with the targeted buffering below, on the second round's result,
+  upsized 5 gates, buffered 38, read +0.097 ns in its own timing and routed
+  352 nets again. The machine was stopped before sign-off read it, so it
+  has no verdict.
 
 The fix
 -------
