@@ -48,13 +48,15 @@ figures equal to the committed ``runs/signoff.csv``::
     PASS  record       21 of 21 items passed
     SIGNOFF PASS kulan_ddrc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The layout is the same as run 11's: every stage of the base wrote the same
-figures, and the three ECO rounds printed the same lines (round 1: 445
+The build repeated run 11's figures: the ECO read the same figures on the
+routed base, and its three rounds printed the same lines (round 1: 445
 gates upsized, 67 buffered, 103 hold buffers, 1,473 nets routed again;
 round 2: 104 nets; round 3: 11 nets). Sign-off read the same slack,
-electrical and clock figures as on run 11. Only the mutant draw differed:
-run 11 set ``read_control.v:138`` aside and caught the other 30, run 12 ran
-it and it survived (29 of 30), as in run 10.
+electrical and clock figures as on run 11. The databases' checksums, which
+the flow's log prints, differ between the two clones from synthesis on; the
+cause was not traced. Only the mutant draw differed in the figures: run 11
+set ``read_control.v:138`` aside and caught the other 30, run 12 ran it and
+it survived (29 of 30), as in run 10.
 
 Figures
 -------
