@@ -117,18 +117,20 @@ clean-flow:
 # final files as they stand and never runs the flow: it stops when one is
 # missing. VIEW_RESULTS names another finished layout.
 VIEW_DIR = build/views
+VIEW_WORK = build/views_work
 VIEW_RESULTS ?= $(ECO_RESULTS)
 VIEW_FILES = 6_final.odb 6_final.gds
-VIEW_SESSION = env VIEW_DB=$(VIEW_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) PROJECT_DIR=$(CURDIR) \
+VIEW_SESSION = env VIEW_DB=$(VIEW_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) PROJECT_DIR=$(CURDIR) \
   FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 2 flow/views.tcl
+VIEW_MODELS = $(foreach corner,slow typ fast,kulan_ddrc_$(corner)_late.lib kulan_ddrc_$(corner)_early.lib)
 
 .PHONY: views
 views:
 	@for file in $(VIEW_FILES); do \
 	    test -s $(VIEW_RESULTS)/$$file || { echo "views: $(VIEW_RESULTS)/$$file missing, run make eco first" >&2; exit 1; }; \
 	done
-	rm -rf $(VIEW_DIR)
-	mkdir -p $(VIEW_DIR)
+	rm -rf $(VIEW_DIR) $(VIEW_WORK)
+	mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	VIEW_STEP=parasitics $(VIEW_SESSION) > $(VIEW_DIR)/views_parasitics.log 2>&1
 	pids=; \
 	for corner in slow typ fast; do \
@@ -138,8 +140,13 @@ views:
 	    VIEW_STEP=constraints VIEW_CORNER=typ VIEW_MODE=$$mode $(VIEW_SESSION) > $(VIEW_DIR)/views_$$mode.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; [ $$failed -eq 0 ]
+	for corner in slow typ fast; do \
+	    python3 scripts/model_libs.py --written $(VIEW_WORK)/kulan_ddrc_$${corner}_written.lib \
+	        --arcs $(VIEW_WORK)/kulan_ddrc_$${corner}_arcs.tsv --drivers $(VIEW_WORK)/kulan_ddrc_$${corner}_drivers.sdc \
+	        --netlist $(VIEW_DIR)/kulan_ddrc.v --corner $$corner --work $(VIEW_WORK) --output $(VIEW_DIR) || exit 1; \
+	done
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/kulan_ddrc.gds
-	for view in kulan_ddrc.v kulan_ddrc.lef kulan_ddrc_slow.lib kulan_ddrc_typ.lib kulan_ddrc_fast.lib \
+	for view in kulan_ddrc.v kulan_ddrc.lef $(VIEW_MODELS) \
 	    kulan_ddrc_slow.spef kulan_ddrc_typ.spef kulan_ddrc_fast.spef kulan_ddrc_func.sdc kulan_ddrc_shift.sdc; do \
 	    test -s $(VIEW_DIR)/$$view || { echo "views: $$view missing" >&2; exit 1; }; \
 	done
@@ -151,9 +158,18 @@ PYTHON_EXE ?= python3
 VIEW_SIGNOFF ?= build/signoff/kulan_ddrc
 VIEW_CHECK_DIR = build/views_check
 
-.PHONY: views-check views-check-fault
+.PHONY: views-check views-check-fault views-check-model-fault
 views-check:
 	$(PYTHON_EXE) scripts/views_check.py $(VIEW_DIR) --signoff $(VIEW_SIGNOFF) --output $(VIEW_CHECK_DIR)
+
+# The check must fail on models whose setup arcs at core0_wr_valid are 50 ps short
+views-check-model-fault:
+	mkdir -p $(VIEW_CHECK_DIR)/model_fault
+	! $(PYTHON_EXE) scripts/views_check.py $(VIEW_DIR) --only timing --signoff $(VIEW_SIGNOFF) \
+	    --output $(VIEW_CHECK_DIR)/model_fault --fault-model tests/cases/views_bad/optimistic_arc.awk \
+	    > $(VIEW_CHECK_DIR)/model_fault.txt 2>&1
+	grep -q '^MISS timing: Liberty setup slack at core0_wr_valid (slow)' $(VIEW_CHECK_DIR)/model_fault.txt
+	[ -z "$$(grep '^MISS ' $(VIEW_CHECK_DIR)/model_fault.txt | grep -v 'Liberty setup slack at core0_wr_valid ')" ]
 
 # The check must fail on a LEF with dq_out[17] moved by 2 um
 views-check-fault:

@@ -9,6 +9,7 @@
 #   VIEW_CORNER  slow, typ or fast
 #   VIEW_MODE    func or shift
 #   VIEW_DIR     output folder
+#   VIEW_WORK    folder for the written model and its arc table
 
 set step $::env(VIEW_STEP)
 set directory $::env(VIEW_DIR)
@@ -50,14 +51,22 @@ if {$step eq "constraints"} {
     exit
 }
 
-# Timing model of the functional mode
+# Timing models of the functional mode
 #
-# The input driving cell is left out, since a timing model would count it into
-# every arc from an input.
+# write_timing_model gives the list of arcs and the shape of each output
+# table, from constraints without the input driving cell, which it would count
+# into every arc from an input. model_arcs.tcl then times every arc again with
+# the driving cells and derates of sign-off, and model_libs.py writes the late
+# and the early model from the two.
 read_spef $directory/kulan_ddrc_$corner.spef
 set source [open $::env(PROJECT_DIR)/constraints/kulan_ddrc.sdc]
 set constraints [read $source]
 close $source
+set drivers [regexp -all -inline -line {^set_driving_cell .*$} $constraints]
+set derates [regexp -all -inline -line {^set_timing_derate .*$} $constraints]
+set target [open $::env(VIEW_WORK)/kulan_ddrc_${corner}_drivers.sdc w]
+puts $target [join [concat $drivers $derates] \n]
+close $target
 regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
 set copy $directory/model_$corner.sdc
 set target [open $copy w]
@@ -72,7 +81,14 @@ file delete $copy
 delete_generated_clock [get_clocks {ck_out dqs_out_*}]
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name kulan_ddrc_$corner $directory/kulan_ddrc_$corner.lib
+set model_skeleton $::env(VIEW_WORK)/kulan_ddrc_${corner}_written.lib
+write_timing_model -library_name kulan_ddrc_$corner $model_skeleton
+
+foreach driver $drivers {
+    eval $driver
+}
+set model_arcs $::env(VIEW_WORK)/kulan_ddrc_${corner}_arcs.tsv
+source $::env(PROJECT_DIR)/flow/model_arcs.tcl
 
 # Netlist for timing at the top
 #

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock, port and power tables of the integration notes, from a sign-off run and its views (from the project root)."""
+"""Clock, port, model and power tables of the integration notes, from a sign-off run and its views (from the project root)."""
 
 import argparse
 import json
@@ -119,7 +119,7 @@ def tree_paths(library, text, clock):
 def clock_rows(report, signoff, views):
     libraries = {}
     for _, short, _ in CORNERS:
-        library = views / f"kulan_ddrc_{short}.lib"
+        library = views / f"kulan_ddrc_{short}_late.lib"
         libraries[short] = (library, read_library(library))
     rows = []
     for clock in CLOCKS:
@@ -185,6 +185,54 @@ def port_rows(signoff):
             first = [pins, budget] if check == "setup" else ["", ""]
             rows.append(first + [check] + [f"{value:.3f}" for value in values])
     return rows
+
+
+# Timing models against sign-off: the pessimism of each interface
+#
+# ports.tsv of the views check holds every port check of the models, with
+# sign-off's figure less the model's. Setup counts at the slow corner and hold
+# at the fast one.
+
+MODEL_INTERFACES = [
+    ("requestor", "requestor ports"),
+    ("register", "register port"),
+    ("command", "DRAM commands"),
+    ("write_lanes", "write lanes"),
+    ("read_lanes", "read lanes"),
+    ("other", "resets and scan"),
+]
+
+
+def model_rows(check_folder):
+    table = check_folder / "ports.tsv"
+    if not table.is_file():
+        return lack(f"{table} missing")
+    margins = {}
+    with open(table) as rows:
+        header = rows.readline().rstrip("\n").split("\t")
+        if header[:4] != ["interface", "port", "corner", "check"] or "pessimism" not in header:
+            return lack(f"{table} has no interface, port, corner, check and pessimism columns")
+        column = header.index("pessimism")
+        verdict = header.index("verdict")
+        for row in rows:
+            fields = row.rstrip("\n").split("\t")
+            if fields[verdict] == "fail":
+                lack(f"{table} lists a failed port check: {row.strip()}")
+            if fields[verdict] != "pass":
+                continue
+            margins.setdefault((fields[0], fields[2], fields[3]), []).append(float(fields[column]))
+    result = []
+    for interface, label in MODEL_INTERFACES:
+        for corner, check in (("slow", "setup"), ("fast", "hold")):
+            values = sorted(margins.get((interface, corner, check), []))
+            if not values:
+                lack(f"no {check} check of the {label} at {corner} in {table}")
+                continue
+            middle = len(values) // 2
+            median = values[middle] if len(values) % 2 else (values[middle - 1] + values[middle]) / 2
+            result.append([label if check == "setup" else "", f"{check}, {corner}", str(len(values))]
+                          + [f"{value:.3f}".replace("-0.000", "0.000") for value in (values[0], median, values[-1])])
+    return result
 
 
 # Power and static IR drop
@@ -265,6 +313,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", default="build/signoff/kulan_ddrc", help="sign-off folder of the final layout")
     parser.add_argument("--views", default="build/views", help="views of the same layout")
+    parser.add_argument("--views-check", default="build/views_check", help="views check of the same views")
     parser.add_argument("--run", required=True, help='the run that made both, for example "run 10"')
     parser.add_argument("--output", default="doc")
     arguments = parser.parse_args()
@@ -276,6 +325,7 @@ def main():
     # Every figure first, so that a missing one leaves the old files alone
     report = read_report(signoff)
     clocks, ports, power, drop, load = [], [], [], [], None
+    models = model_rows(Path(arguments.views_check))
     if report is not None:
         clocks = clock_rows(report, signoff, views)
         ports = port_rows(signoff)
@@ -296,6 +346,9 @@ def main():
     write(output / "integration_ports.rst", f"{signoff} ({run})", [
         list_table(f"Port timing as the block sees it, {run} sign-off (ns)",
                    ["pins", "budget", "check", "slow", "typical", "fast"], ports)])
+    write(output / "integration_models.rst", f"{arguments.views_check}/ports.tsv of {views} ({run})", [
+        list_table(f"Timing models against sign-off, {run}: sign-off's slack less the model's (ns)",
+                   ["interface", "check", "port checks", "least", "median", "most"], models)])
     run_name, mode, corner = load
     write(output / "integration_power.rst", f"{signoff} ({run})", [
         list_table(f"Power of ``{run_name}`` in {mode} mode at {corner}, {run} sign-off (mW)",

@@ -33,9 +33,9 @@ lane-report-fault:
 lane-table:
 	scripts/lane_table.sh "$(TABLE_RUN)"
 
-# Clock, port, power and drop tables of the integration notes
-# (doc/integration_clocks.rst, _ports.rst, _power.rst), from the sign-off run
-# FIGURE_SIGNOFF and the views FIGURE_VIEWS of the same layout; FIGURE_RUN
+# Clock, port, model, power and drop tables of the integration notes
+# (doc/integration_clocks.rst, _ports.rst, _models.rst, _power.rst), from the sign-off run
+# FIGURE_SIGNOFF, the views FIGURE_VIEWS of the same layout and their check; FIGURE_RUN
 # names the run
 FIGURE_SIGNOFF ?= build/signoff/kulan_ddrc
 FIGURE_VIEWS ?= build/views

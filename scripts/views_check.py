@@ -24,17 +24,15 @@ BLOCKED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 # Tolerances
 #
 # The flat constraints count port budgets from a register chosen at the typical
-# corner, sign-off from the one nearest the mean at each corner: 20 ps. The
-# timing models hold no derate, and the top cannot credit a clock path shared
-# inside the block, so a Liberty slack may differ from sign-off's by 50 ps plus
-# 5% of the data and clock delay inside the block at an input, or 10% of the
-# clock insertion at an output.
+# corner, sign-off from the one nearest the mean at each corner: 20 ps between
+# the routed netlist and sign-off. A timing model may be pessimistic by any
+# amount, and optimistic by 10 ps at most, which is the rounding of the
+# reports that its arcs are timed from.
 PIN_NM = 5
 NETLIST_NS = 0.020
-MODEL_NS = 0.050
-MODEL_DERATE = 0.05
-MODEL_COMMON = 0.10
+MODEL_NS = 0.010
 SESSION_SECONDS = 1200
+FORWARDED = re.compile(r"(ck_out|dqs_out\[\d+\])$")
 
 misses = 0
 
@@ -250,18 +248,31 @@ def interface_of(port):
     return None
 
 
-def choose_ports(slow, fast):
-    chosen = {}
-    for interface in INTERFACES:
-        picks = []
-        for slacks, check in ((slow, "setup"), (fast, "hold")):
-            ranked = sorted((min(values)[0], port) for (port, kind), values in slacks.items()
-                            if kind == check and interface_of(port) == interface)
-            picks += [port for _, port in ranked[:2] if port not in picks]
-        if not picks:
-            miss(f"timing: sign-off lists no port of the {interface} interface")
-        chosen[interface] = picks
-    return chosen
+# Ports of the model with a data arc, and the checks that each one takes part
+# in at the top. The forwarded clocks are clocks there, and their arcs are
+# timed in the checks of the command and write-lane ports.
+def model_ports(library):
+    ports = {}
+    pin = None
+    for line in library.read_text().splitlines():
+        found = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if found:
+            pin = found.group(1)
+            continue
+        found = re.match(r"\s*timing_type\s*:\s*(\w+)", line)
+        if not found:
+            continue
+        kind = found.group(1)
+        if kind.startswith("setup"):
+            checks = {"setup"}
+        elif kind.startswith("hold"):
+            checks = {"hold"}
+        elif kind in ("rising_edge", "falling_edge"):
+            checks = {"setup", "hold"}
+        else:
+            continue
+        ports.setdefault(pin, set()).update(checks)
+    return {port: checks for port, checks in ports.items() if not FORWARDED.match(port)}
 
 
 def wrapper(netlist, target):
@@ -320,6 +331,10 @@ def top_constraints(source, target, arrivals):
         elif "get_pins" in line:
             raise RuntimeError(f"constraint on an inner pin: {line}")
         lines.append(line)
+
+    # The late and early models already hold the block's derates
+    lines.append("set_timing_derate -cell_delay -early 1.0 [get_cells u_block]")
+    lines.append("set_timing_derate -cell_delay -late 1.0 [get_cells u_block]")
     target.write_text("\n".join(lines) + "\n")
 
 
@@ -356,7 +371,13 @@ def results(log):
 def check_timing(views, signoff, output, corners):
     report = json.loads((signoff / "report.json").read_text())["figures"]
     slacks = {corner: read_signoff(signoff, corner) for corner in corners}
-    chosen = choose_ports(slacks[corners[0]], slacks[corners[-1]])
+    ports = model_ports(views / f"kulan_ddrc_{corners[0]}_late.lib")
+    for corner in corners[1:]:
+        for side in ("late", "early"):
+            if model_ports(views / f"kulan_ddrc_{corner}_{side}.lib") != ports:
+                miss(f"timing: the {side} model at {corner} has other arcs than the late model at {corners[0]}")
+    print(f"MODEL_PORTS {len(ports)} ports with data arcs, "
+          f"{sum(len(checks) for checks in ports.values())} port checks at each corner")
     netlist = views / "kulan_ddrc.v"
     top = output / "kulan_ddrc_top.v"
     wrapper(netlist, top)
@@ -365,11 +386,13 @@ def check_timing(views, signoff, output, corners):
     sessions = {}
     for corner in corners:
         items = []
-        for port in (port for picks in chosen.values() for port in picks):
-            for check in ("setup", "hold"):
-                if (port, check) in slacks[corner]:
-                    items.append(f"{port}|{check}|{min(slacks[corner][(port, check)])[1] or ''}")
-        base = {"CHECK_VIEWS": str(views), "CHECK_CORNER": corner, "CHECK_PORTS": " ".join(items)}
+        for port in sorted(ports):
+            for check in sorted(ports[port]):
+                listed = slacks[corner].get((port, check))
+                items.append(f"{port}|{check}|{min(listed)[1] or '' if listed else ''}")
+        item_file = output / f"ports_{corner}.txt"
+        item_file.write_text("\n".join(items) + "\n")
+        base = {"CHECK_VIEWS": str(views), "CHECK_CORNER": corner, "CHECK_PORTS": str(item_file)}
         for mode in ("func", "shift"):
             sessions[("netlist", mode, corner)] = {**base, "CHECK_PART": "netlist", "CHECK_MODE": mode}
         arrivals = {}
@@ -408,62 +431,70 @@ def check_timing(views, signoff, output, corners):
             print(f"WORST {mode} {corner} {check} netlist {worst[check]:.3f} sign-off {report[name]:.3f}")
             figure(f"netlist_{mode}_worst_{check}_difference_ns", corner, abs(worst[check] - report[name]), "max", NETLIST_NS)
 
-    # Port slacks of the netlist and of the Liberty against sign-off's
+    # Every port check of the model against sign-off
     #
-    # Sign-off lists the worst path of each endpoint. Where an input's own worst
-    # path is not among them, sign-off gives no slack for that input, and the
-    # Liberty cannot be compared there.
-    print("PORTS interface port corner check sign-off netlist liberty allowed verdict")
-    outside = 0
-    compared = {interface: 0 for interface in chosen}
+    # Sign-off lists the worst path of each endpoint. Where a port's own worst
+    # clocked path is among them, the lower of sign-off's figure and the routed
+    # netlist's counts; elsewhere the netlist's, which matches sign-off on every
+    # listed path.
+    table = [["interface", "port", "corner", "check", "reference", "sign-off", "netlist", "liberty",
+              "pessimism", "verdict"]]
+    pessimism = {}
+    optimistic = 0
+    untimed = 0
     for corner in corners:
-        insertion = model_insertion(views / f"kulan_ddrc_{corner}.lib")
         netlist_ports, netlist_listed = found.get(("netlist", "func", corner), (None, None, {}, {}))[2:]
-        model_ports = found.get(("model", "func", corner), (None, None, {}, {}))[2]
-        for interface, picks in chosen.items():
-            clock = {"read_lanes": "dqs_in", "register": "clk_reg"}.get(interface, "clk_core")
-            for port in picks:
-                for check in ("setup", "hold"):
-                    if (port, check) not in slacks[corner]:
-                        continue
-                    reference, endpoint = min(slacks[corner][(port, check)])
-                    own = netlist_ports.get((port, check))
+        model_slacks = found.get(("model", "func", corner), (None, None, {}, {}))[2]
+        if not netlist_ports or not model_slacks:
+            continue
+        for port in sorted(ports):
+            interface = interface_of(port) or "other"
+            for check in sorted(ports[port]):
+                own = netlist_ports.get((port, check))
+                model = model_slacks.get((port, check))
+                listed = slacks[corner].get((port, check))
+                if own is None and model is None:
+                    untimed += 1
+                    table.append([interface, port, corner, check, "none", "", "", "", "", "untimed in both"])
+                    continue
+                if own is None or model is None:
+                    miss(f"timing: {check} at {port} ({corner}) is timed only in the {'netlist' if own else 'model'}")
+                    continue
+                reference, source = own[0], "netlist"
+                if listed:
+                    value, endpoint = min(listed)
                     on_path = netlist_listed.get((port, check), own) if endpoint else own
-                    model = model_ports.get((port, check))
-                    if own is None or on_path is None or model is None:
-                        miss(f"timing: no {check} slack at {port} ({corner}) from the {'Liberty' if own else 'netlist'}")
-                        continue
-                    if abs(on_path[0] - reference) > NETLIST_NS:
-                        miss(f"timing: netlist {check} slack at {port} ({corner}) is {on_path[0]:.3f}, sign-off's {reference:.3f}")
-                    if endpoint:
-                        allowed = MODEL_NS + MODEL_DERATE * (own[1] + insertion.get(clock, 0.0))
-                    else:
-                        allowed = MODEL_NS + MODEL_COMMON * insertion.get(clock, 0.0)
-                    if abs(own[0] - reference) > NETLIST_NS:
-                        verdict = "not compared: sign-off lists another start at its worst endpoint"
-                    elif abs(model[0] - reference) > allowed:
-                        verdict = "fail"
-                        outside += 1
-                        compared[interface] += 1
-                        miss(f"timing: Liberty {check} slack at {port} ({corner}) is {model[0]:.3f}, sign-off's {reference:.3f}")
-                    else:
-                        verdict = "pass"
-                        compared[interface] += 1
-                    print(f"PORTS {interface} {port} {corner} {check} {reference:.3f} {on_path[0]:.3f} {model[0]:.3f} {allowed:.3f} {verdict}")
-    figure("liberty_paths_outside_allowance", "all", outside, "max", 0)
-    for interface, count in compared.items():
-        figure(f"liberty_{interface}_paths_compared", "all", count, "min", 1)
-
-
-def model_insertion(library):
-    insertion = {}
-    text = library.read_text()
-    for name, body in re.findall(r'pin\("([^"]+)"\)\s*\{(.*?)\n    \}', text, re.S):
-        values = re.findall(r"timing_type : max_clock_tree_path;.*?values\(\"([-0-9.]+)\"\)", body, re.S)
-        if values:
-            clock = re.sub(r"\[\d+\]$", "", name)
-            insertion[clock] = max(insertion.get(clock, 0.0), max(float(value) for value in values))
-    return insertion
+                    if on_path is None or abs(on_path[0] - value) > NETLIST_NS:
+                        miss(f"timing: netlist {check} slack at {port} ({corner}) on sign-off's path is "
+                             f"{'missing' if on_path is None else f'{on_path[0]:.3f}'}, sign-off's {value:.3f}")
+                    if abs(value - own[0]) <= NETLIST_NS and value <= own[0]:
+                        reference, source = value, "sign-off"
+                margin = reference - model[0]
+                if margin < -MODEL_NS:
+                    optimistic += 1
+                    verdict = "fail"
+                    miss(f"timing: Liberty {check} slack at {port} ({corner}) is {model[0]:.3f}, "
+                         f"{-margin:.3f} above the {source} figure {reference:.3f}")
+                else:
+                    verdict = "pass"
+                pessimism.setdefault((interface, check, corner), []).append(margin)
+                table.append([interface, port, corner, check, source,
+                              f"{min(listed)[0]:.3f}" if listed else "", f"{own[0]:.3f}", f"{model[0]:.3f}",
+                              f"{margin:.3f}", verdict])
+    (output / "ports.tsv").write_text("\n".join("\t".join(row) for row in table) + "\n")
+    print(f"PORTS {len(table) - 1} port checks in {output / 'ports.tsv'}, {untimed} untimed in both views")
+    print("PESSIMISM interface check corner count least median most")
+    for (interface, check, corner), values in sorted(pessimism.items()):
+        values = sorted(values)
+        middle = len(values) // 2
+        median = values[middle] if len(values) % 2 else (values[middle - 1] + values[middle]) / 2
+        figures = " ".join(f"{value:.3f}".replace("-0.000", "0.000") for value in (values[0], median, values[-1]))
+        print(f"PESSIMISM {interface} {check} {corner} {len(values)} {figures}")
+    figure("liberty_paths_optimistic", "all", optimistic, "max", 0)
+    for interface in list(INTERFACES) + ["other"]:
+        count = sum(len(values) for (name, _, _), values in pessimism.items() if name == interface)
+        if interface != "other" or count:
+            figure(f"liberty_{interface}_paths_compared", "all", count, "min", 1)
 
 
 def main():
@@ -473,6 +504,7 @@ def main():
     parser.add_argument("--output", default="build/views_check")
     parser.add_argument("--only", choices=["layout", "timing"])
     parser.add_argument("--fault", help="awk script applied to the LEF before it is read")
+    parser.add_argument("--fault-model", help="awk script applied to every timing model before it is read")
     arguments = parser.parse_args()
 
     views = Path(arguments.views)
@@ -484,7 +516,8 @@ def main():
         print(f"SIGNOFF {signoff}")
 
     needed = ["kulan_ddrc.gds", "kulan_ddrc.lef", "kulan_ddrc.v", "kulan_ddrc_func.sdc", "kulan_ddrc_shift.sdc"]
-    needed += [f"kulan_ddrc_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    needed += [f"kulan_ddrc_{corner}.spef" for corner in CORNERS]
+    needed += [f"kulan_ddrc_{corner}_{side}.lib" for corner in CORNERS for side in ("late", "early")]
     for name in needed:
         if not (views / name).is_file():
             miss(f"views: {views / name} missing")
@@ -507,7 +540,21 @@ def main():
     if arguments.only != "timing":
         check_layout(views, lef, port_bits(views / "kulan_ddrc.v"))
     if arguments.only != "layout":
-        check_timing(views, signoff, output, list(CORNERS))
+        timed = views
+        if arguments.fault_model:
+            print(f"FAULT {arguments.fault_model}")
+            timed = output / "fault_views"
+            timed.mkdir(exist_ok=True)
+            for view in views.iterdir():
+                copy = timed / view.name
+                if copy.is_symlink() or copy.exists():
+                    copy.unlink()
+                if view.name.endswith(("_late.lib", "_early.lib")):
+                    with open(copy, "w") as target:
+                        subprocess.run(["awk", "-f", arguments.fault_model, str(view)], stdout=target, check=True)
+                else:
+                    copy.symlink_to(view.resolve())
+        check_timing(timed, signoff, output, list(CORNERS))
 
     print(f"RESULT views_check {'fail ' + str(misses) if misses else 'pass'}")
     return 1 if misses else 0

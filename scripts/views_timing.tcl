@@ -1,6 +1,7 @@
 # Timing read-back of the hand-off views at one corner (sta, run by scripts/views_check.py)
 #   CHECK_PART netlist: routed netlist, SPEF and flat constraints of CHECK_MODE
-#   CHECK_PART model:   the corner's Liberty inside CHECK_TOP under CHECK_SDC
+#   CHECK_PART model:   the corner's late and early Liberty inside CHECK_TOP under CHECK_SDC
+#   CHECK_PORTS         file of port|check|endpoint items, one a line
 
 set part $::env(CHECK_PART)
 set corner $::env(CHECK_CORNER)
@@ -17,7 +18,8 @@ if {$part eq "netlist"} {
     read_spef $views/kulan_ddrc_$corner.spef
     read_sdc $views/kulan_ddrc_$::env(CHECK_MODE).sdc
 } else {
-    read_liberty $views/kulan_ddrc_$corner.lib
+    read_liberty -max $views/kulan_ddrc_${corner}_late.lib
+    read_liberty -min $views/kulan_ddrc_${corner}_early.lib
     read_verilog $::env(CHECK_TOP)
     link_design kulan_ddrc_top
     read_sdc $::env(CHECK_SDC)
@@ -86,7 +88,10 @@ proc path_figures {paths} {
     return [format "%.4f %.4f" [get_property $path slack] $inside]
 }
 
-foreach item $::env(CHECK_PORTS) {
+set source [open $::env(CHECK_PORTS)]
+set items [split [string trim [read $source]] \n]
+close $source
+foreach item $items {
     lassign [split $item |] name check endpoint
     set delay [expr {$check eq "setup" ? "max" : "min"}]
     set port [get_ports -quiet $name]
@@ -94,8 +99,14 @@ foreach item $::env(CHECK_PORTS) {
         puts "PORT $part $corner $name $check missing"
         continue
     }
-    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    set paths [find_timing_paths $side $port -path_delay $delay]
+    # An input's paths count where a clock captures them. Under case analysis
+    # a reset's set_max_delay also ends at gates inside the block, which no
+    # model arc describes.
+    if {[get_property $port direction] eq "input"} {
+        set paths [find_timing_paths -from $port -to [all_clocks] -path_delay $delay]
+    } else {
+        set paths [find_timing_paths -to $port -path_delay $delay]
+    }
     if {[llength $paths] == 0} {
         puts "PORT $part $corner $name $check none"
         continue
