@@ -141,3 +141,23 @@ is the core. Overflow and DRC are blank where the stage was not reached.
      - 0
      - 2.95
      - 51,678 routed
+   * - :doc:`run13_timing_models`
+     - as run 10
+     - views and their check on run 12's build
+     - +0.097
+     - 0
+     - 0.074
+     - 0
+     - 0
+     - 2.95
+     - 51,678 routed
+   * - :doc:`run14_repeat_build`
+     - as run 10
+     - placement, from two clones
+     -
+     -
+     -
+     -
+     -
+     - 2.95
+     - equal in both

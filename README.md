@@ -12,15 +12,17 @@ SRAMs.
 
 ![Placement of kulan_ddrc, run 12: the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine, its taps and the five lane clock roots](runs/placement.png)
 
-**Release 1.1, signed off.** Run 12, one `make signoff` from a clean
-checkout, gives **SIGNOFF PASS**: 29 checks pass in `func` and `shift` at
+**Release 1.2, signed off.** Release 1.2 is release 1.1's layout with new
+timing models, which are never more than 10 ps more optimistic than sign-off
+at any port (run 13). The layout is run 12's: one `make signoff` from a clean
+checkout gives **SIGNOFF PASS**: 29 checks pass in `func` and `shift` at
 the slow, typical and fast corners, and none is pending. Setup is met with
 +0.190 ns inside the block and +0.097 ns at the write lanes'
 pins, hold with +0.073 ns, and no slew, capacitance or fanout limit is
 exceeded. The clock and lane reports, the scan flush of all 14 chains and
 the reset check pass on the same database, and `signoff run --release`
 on that build passes too. The release note (`doc/release.rst`) lists the
-hand-off views and what is left open.
+hand-off views, what the chip adds to the models, and what is left open.
 
 ## Targets
 
@@ -28,8 +30,9 @@ Every figure below comes from run 12 (`runs/run12_signoff_pass.rst`): one
 `make signoff` from a clean checkout of commit `6dc53ef`, which built the
 layout from the sources, judged it with `signoff run` in `func` and
 `shift` at the slow, typical and fast corners, and ran the project's reports
-on the final database. The views, the lane table and the integration figures
-were made from that build afterwards, without rebuilding it.
+on the final database. The views of release 1.2, their check, the lane table
+and the integration figures were made from that build afterwards, without
+rebuilding it, by the scripts of commit `6c2c81f` (run 13).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -57,6 +60,7 @@ were made from that build afterwards, without rebuilding it.
 | power (typical, workload run) | none | 93.25 mW | signoff |
 | coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | signoff |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff |
+| timing models against sign-off, every port check with an arc, three corners | at most 10 ps optimistic | at most 9 ps optimistic over 5,382 port checks; release 1.1's models: 0.206 ns, 2,872 checks over 10 ps (run 13) | views check |
 
 Lane windows and capture at each corner, from the lane report on run 12's
 final database (the full table is in the integration notes):
@@ -110,23 +114,34 @@ Closed:
   at its cause: the ECO repaired once and routed its changes without
   extracting them again (run 11 record).
 - Hand-off views of run 12 (`make views`) read back by `make views-check`,
-  which passes: the layout part, the netlist with its SPEF within 0.006 ns of sign-off in both modes at every corner, and all 108 Liberty paths within their allowance. Lane table and the integration notes' clock,
-  port and power tables generated from run 12. DR-7: global route with no
+  which passes: the layout part, the netlist with its SPEF within 0.006 ns
+  of sign-off in both modes at every corner, and every port check of the
+  late and early models at most 9 ps above sign-off's figure, against the
+  10 ps that the check allows (run 13). The integration notes say what the
+  chip adds to the models and how it takes the write lanes from the lane
+  table. Lane table and the integration notes' clock, port, model and power
+  tables generated from run 12 and its views.
+- The build repeats: two clones at different paths give the same netlist,
+  placement and figures; their databases differ only in the stored paths of
+  the RTL files (run 14). DR-7: global route with no
   overflow (`runs/congestion.png`) and the crossings per macro row in the
   run 12 record.
 - Own checks, each seen to fail on its fault case: reset check, elaboration
   stop, floorplan and frozen outline, scan flush, clock and lane reports,
-  view read-back and integration figures.
+  view read-back (layout and timing models) and integration figures.
 
 Open (nothing is on the pending list):
 - The write lanes meet their window with 0.074 ns (hold) and 0.097 ns
   (setup) at the slow corner, the least margin in the block; the chip's
   routing from these pins to the pads must stay matched within each lane.
-- The timing models read the requestor inputs up to 0.20 ns more optimistic
-  than sign-off and the lane windows up to 0.17 ns more pessimistic (they
-  carry no derate and no common clock credit, so the slow-corner lane
-  windows read negative in the models); the integration notes say to take
-  those figures from sign-off's tables.
+  The models cannot credit the clock path that a lane's data and strobe
+  share, so they read these windows 0.145 to 0.174 ns lower, negative at the
+  slow corner, and the chip sets those arcs aside for the lane table.
+- The models hold for sign-off's input drivers (`sg13g2_buf_4`) and clock
+  slews; their check arcs are single values.
+- The database checksums still differ between clones at different paths
+  (stored RTL paths, run 14); the fix changes the databases and waits for the
+  next layout.
 - `make model` runs with a time-out of 300 s per run, and two runs took up to
   295 s on a loaded machine.
 - Mutants that survive, none of which a test through the ports can tell from
@@ -167,10 +182,10 @@ SG13G2 platform, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and, for
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow, each stage rerun when the content of its inputs changes |
 | `make eco` | up to three repair rounds on the routed database, each on the extraction of the round before, scaled as sign-off reads it, routing again only the nets that it changed; then the final report and GDS of the eco variant |
 | `make signoff` | everything from a clean checkout to the ECO's GDS, then `signoff run --record`, the clock and lane reports, the scan flush, the reset check and their fault cases |
-| `make views` | GDS, LEF, netlist, SPEF and Liberty per corner and per-mode SDC of the built layout in `build/views/`, without running the flow |
-| `make views-check`, `views-check-fault` | reads the views back against the sign-off run of the same layout; the fault case moves one LEF pin |
+| `make views` | GDS, LEF, netlist, SPEF, late and early Liberty per corner and per-mode SDC of the built layout in `build/views/`, without running the flow |
+| `make views-check`, `views-check-fault`, `views-check-model-fault` | reads the views back against the sign-off run of the same layout; the fault cases move one LEF pin, and shorten one input's setup arcs by 50 ps |
 | `make lane-table` | `doc/lane_table.rst` from the lane report at three corners (`TABLE_RUN` names the run) |
-| `make integration-figures` | the clock, port and power tables of the integration notes from the sign-off run and the views (`FIGURE_RUN` names the run) |
+| `make integration-figures` | the clock, port, model and power tables of the integration notes from the sign-off run, the views and their check (`FIGURE_RUN` names the run) |
 | `make clock-report`, `make lane-report` | clk_core insertion and skew, strobe tree skew, lane launch spread, window and capture slack, one session per corner (`REPORT_DB` names the database) |
 | `make scan-flush` | flushes all 14 chains at 25 MHz in Icarus on a database's netlist (`SCAN_DB`) |
 | `make clock-report-fault`, `lane-report-fault`, `scan-flush-fault`, `check-floorplan-bad`, `reset-x-fault`, `integration-figures-fault` | each own check on a broken input, which it must fail |
