@@ -457,3 +457,11 @@ Scan and test
 mode (both high) each chain shifts on its own clock port, reset synchronizers
 are bypassed, the read gates pass the strobe, and ``dq_oe`` and ``dqs_oe`` are
 held low, so the pads never drive against the tester.
+
+``scan_enable`` also opens every ``clk_core`` clock gate, so that all flops
+shift on every edge. The tester must change it only while the clocks are low,
+at least 10 ns before the next rising edge at 25 MHz. Neither mode times that
+edge against the gates' latches, since each holds ``scan_enable`` constant.
+The block defines no capture mode: a capture cycle with ``scan_enable`` low
+runs the functional logic with the gates following their enables, and no
+run of the project checks it.

@@ -592,8 +592,9 @@ part                                                budget (ns)
 =================================================== ===========
 trunk, about 2.9 mm at 0.5 ns per mm                1.45
 leaf trees below the branch taps                    0.75
+clock gate, for the flops behind one                0.25
 derate, 5% of the above                             0.12
-reserve                                             0.38
+reserve                                             0.13
 insertion delay, at most                            2.70
 =================================================== ===========
 
@@ -646,6 +647,133 @@ On the read side DQ is valid 2.2 ns before and after each strobe edge at the
 pins. With the uncertainty, the strobe's delay from its pin to the capture
 flops, less the DQ delay from its pin to the same flops, must lie between
 -(1.98 ns less the flop's setup time) and +(2.15 ns less its hold time).
+
+Clock gating
+------------
+
+In release 1.1 the ``clk_core`` tree and the flops take 87 of the block's
+93.25 mW at the typical corner on the workload run, and nearly all of the
+flop power is clocking, whether the flop loads or not. Most register groups
+load in a few percent of the cycles, so we gate the clock of each such group
+with one latch-based gate, ``sg13g2_slgcp_1``, instantiated through the
+``clock_gate`` wrapper so that RTL and gate-level simulation both run the
+kit's latch. The gate's enable is the group's load condition or a flop signal
+that covers it. Where the gate enable is wider than the exact load, the exact
+condition stays in front of D as before.
+
+The table lists the gated groups. Activity is the share of cycles in which
+the gate opens on the workload run, from an RTL simulation of it.
+
+=================== ===================================== ======= ====== ========================================
+unit                group                                 gates   flops  gate enable (activity)
+=================== ===================================== ======= ====== ========================================
+port_core (x4)      ``u_pending`` entries and write count 4       160    ``write_leave`` (0.6%)
+port_core (x4)      ``word_head``                         4       256    ``wr_ready`` (2.5%)
+port_core (x4)      ``u_output_queue`` entries            4       840    ``return_valid`` (2.4%)
+port_core (x4)      ``rd_data``, ``rd_id``, ``rd_last``,  4       280    ``~queue_empty | return_valid`` (2.4%)
+                    ``rd_error``
+queue_manager       ``u_stage`` entries, per core         4       224    ``push`` of the stage (1.2%)
+queue_manager       window counters, per window           32      576    ``accept | refill_issue | remove`` (0.5%)
+queue_manager       window entry and slot, per window     32      1,024  ``move[0] & append`` (0.2%)
+rank_engine (x4)    bank, precharge, turnaround and       4       200    ``tick | granted | refreshed | ~init_done``
+                    refresh timers                                       (27%)
+rank_scheduler      grant registers and core pointers     1       42     ``burst_decision`` (4.9%)
+ddr_command         init step, timer and done             1       20     init load condition (0.05%)
+line_store          ``write_word``                        1       64     ``line_capture_valid`` (10%)
+line_store          ``u_flight`` entries                  1       124    ``read_grant`` (2.4%)
+line_store          ``error_address``                     1       23     ``read_word_valid & read_word_error``
+line_store          ``u_lines`` entries, per core         4       768    ``line_end`` (2.4%)
+register_port       command, configuration, ECC address   4       189    ``command_start``, the four write
+                    and read data                                        strobes, ``error_address_valid``,
+                                                                         ``command_valid`` (below 0.1%)
+total                                                     101     4,790  67% of the ``clk_core`` flops
+=================== ===================================== ======= ====== ========================================
+
+The exact loads of the output queues and the line FIFOs need ``rd_ready``
+from the pins and the flight head select, which arrive too late for a gate.
+Their gates open on ``return_valid`` and ``line_end`` instead, which cover
+every push. The window entry and slot are read only while the window's
+``valid`` bit is set, so they load only on an append; ``valid`` itself keeps
+its old enable and stays ungated.
+
+These stay ungated:
+
+- the write-lane launch flops (``dq_out``, ``dm_out``, the enables and the
+  DQS flop), which hang on their lane roots and set the lane windows
+- the ``dqs_in`` domains, already behind their read gates
+- every synchronizer stage, which must sample on every edge
+- the command registers and the ``ck_out`` divider beside the pins, timed
+  against ``ck_out`` and loaded on every fourth edge anyway
+- groups that load in a third of the cycles or more, or hold fewer than 16
+  bits on one enable (FIFO indices, arbiter pointers, bit-wise flag sets)
+- groups whose enable comes late from the pins (the request head and spare
+  registers, on ``req_valid``), and groups spread over more than a millimetre
+  (``merge_*``, ``bypass_*``, ``stage_*`` in line_store), where one gate would
+  drive a long gated net of its own for 70 flops, and ``lane_pair`` in
+  ecc_encode, whose 80 flops sit at the five write lanes; gated, its tree was
+  0.9 ns deep and set the block's latest arrival
+
+Test enable and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The wrapper's test enable is ``scan_enable``. In shift every gate is open, so
+every flop shifts on every edge. In capture (``scan_mode`` high,
+``scan_enable`` low) the gates follow their functional enables, so a capture
+cycle with a closed gate keeps that group's value. In functional mode
+``scan_enable`` is held low by case analysis, and in shift high. The flow's
+own runs leave it free with its setup cut, so its paths to the gates get hold
+repair but no setup check. The edge of ``scan_enable`` is therefore the
+tester's to place, while the clocks are low ("Interface of kulan_ddrc",
+section Scan and test). The block has no capture mode of its own.
+
+Place in the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate is a sink of the spine like a flop. Its clock pin joins the nearest
+tap point, and the spine script collects the gates of a point into groups
+and taps of their own, so that no ungated flop shares a tap buffer with a
+gate. A gate tap drives at most eight gates, so the tool adds no level above
+them. The tool builds the tree below each gate, at most eight loads a buffer
+as Liberty requires, and the gate is placed by the placer among the flops it
+drives. A gated flop is therefore one gate and the gate's own tree later than
+an ungated flop of the same point. The spine script estimates each tap's
+arrival with that delay and pads the groups before the trees exist, as it
+does today.
+
+Those estimates know the gates' trees least, so once the tool has built the
+trees, ``flow/clock_balance.tcl`` measures the arrival at every sink at the
+slow corner. The target is the latest group with all its pad stages removed.
+Each group loses pad stages while its latest part stays at the target, or
+gains stages of the tap buffer if it is early, and each gate that is still
+early gets ``sg13g2_buf_2`` stages in front of its clock pin, in two rounds.
+The insertion and skew targets (2.7 ns and 0.6 ns) count every flop and SRAM
+clock pin, behind the gates too.
+
+The kit's gate is on the platform's dont-use list, so the flow's repairs
+never size, clone or remove it; they only buffer around it, and the tree
+builder moves its clock pin onto the tap's tree. Port registers behind gates
+are ``word_head``, the output registers and, since ``rd_ready`` reaches their
+push, the output queue entries: 1,376 flops in the four ports. They take their
+place in the port bands as before, and must stay within 300 ps of the mean
+``clk_core`` arrival like every port register, which sign-off checks at each
+corner.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate's clock pin sees the edge one gate and its tree earlier than the
+flops that drive its enable: the gate alone takes 0.20 to 0.35 ns at the slow
+corner, and its tree 0.25 to 0.6 ns more. The latch needs its enable up to
+0.3 ns before the edge. Every gate enable is a flop or a function of flops
+with an asynchronous reset, never an SRAM output or a pin, so it is known from
+the first edge after reset. The estimate on release 1.1's database leaves
+about 1.0 ns of setup at the window counters' gates (``accept`` passes the
+enqueue arbiter), 0.5 to 0.7 ns at the window entry gates, which are spread
+over up to 0.9 mm, and more at every other gate. The pin-driven enables that
+would leave less are the ones left out. The gating check is a setup and hold
+check of the gate's Liberty cell, which sign-off times in every mode and
+corner. The enables come from the same ``clk_core`` edge as the gate, whose
+clock is the earlier one, so hold at the gate has the lead as margin.
 
 Scan chains
 -----------

@@ -11,6 +11,10 @@ set ::spine_tap_buffer sg13g2_buf_8
 set repeater_step 480.0
 set tap_pitch 260.0
 set tap_size 48
+
+# A gate's own tree follows its tap, so a tap drives at most eight gates itself
+# and the tool adds no level above them
+set gate_tap_size 8
 set macro_halo 10.0
 set minimum_band 60.0
 
@@ -78,15 +82,25 @@ proc spine_split {sinks parts} {
         [spine_split [lrange $sinks $cut end] [expr {$parts - $left}]]]
 }
 
-# Clock port and its sinks
+# Clock port and its sinks. A clock gate is a sink like a flop, and the
+# flops behind it count for its own tree.
 set clock_port [lindex [get_property [get_clocks clk_core] sources] 0]
 set clock_bterm [$::spine_block findBTerm [get_full_name $clock_port]]
 set clock_net [$clock_bterm getNet]
 set sinks {}
+set ::gate_loads [dict create]
 foreach iterm [$clock_net getITerms] {
     if {[$iterm isInputSignal]} {
         lassign [$iterm getAvgXY] found x y
-        lappend sinks [list [spine_um $x] [spine_um $y] $iterm]
+        set inst [$iterm getInst]
+        set gated 0
+        if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+            set gated_net [[$inst findITerm GCLK] getNet]
+            set loads [llength [lmap load [$gated_net getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
+            dict set ::gate_loads [$inst getName] [list [$gated_net getName] $loads]
+            set gated 1
+        }
+        lappend sinks [list [spine_um $x] [spine_um $y] $iterm $gated]
     }
 }
 
@@ -229,7 +243,8 @@ foreach driver [list $north_driver $south_driver] {
 }
 
 # Tap groups: an entry buffer on the branch or spine for up to eight taps, and each
-# tap at the centre of its sinks
+# tap at the centre of its sinks. The clock gates of a point get groups of their
+# own, so that their later flops can be balanced apart from the ungated ones.
 set groups {}
 set tap_nets {}
 set north_drops {}
@@ -238,39 +253,52 @@ set branch_drops [dict create]
 set index 0
 foreach point $points point_sinks $members {
     incr index
-    if {![llength $point_sinks]} {
-        continue
-    }
     lassign $point name x y
-    set parts [spine_split $point_sinks [expr {int(ceil([llength $point_sinks] / double($tap_size)))}]]
-    for {set first 0} {$first < [llength $parts]} {incr first 8} {
-        set group_name clk_core_group_${name}_${index}_[expr {$first / 8}]
-        set entry [spine_buffer $::spine_tap_buffer $group_name [expr {$x + $first / 2}] $y]
-        set group_net [spine_net $group_name]
-        [$entry findITerm X] connect $group_net
-        set taps {}
-        foreach tap_sinks [lrange $parts $first [expr {$first + 7}]] {
-            set tap_name clk_core_tap_${name}_${index}_[llength $tap_nets]
-            set count [llength $tap_sinks]
-            set tap [spine_buffer $::spine_tap_buffer $tap_name \
-                [expr {[tcl::mathop::+ {*}[lmap sink $tap_sinks {lindex $sink 0}]] / $count}] \
-                [expr {[tcl::mathop::+ {*}[lmap sink $tap_sinks {lindex $sink 1}]] / $count}]]
-            [$tap findITerm A] connect $group_net
-            set tap_net [spine_net $tap_name]
-            [$tap findITerm X] connect $tap_net
-            foreach sink $tap_sinks {
-                [lindex $sink 2] connect $tap_net
-            }
-            lappend tap_nets ${tap_name}_net
-            lappend taps [list $tap $count]
+    foreach kind {flops gates} {
+        set kind_sinks [lmap sink $point_sinks {expr {[lindex $sink 3] == ($kind eq "gates") ? $sink : [continue]}}]
+        if {![llength $kind_sinks]} {
+            continue
         }
-        lappend groups [list $group_name $entry $group_net $taps {}]
-        if {![string match row* $name]} {
-            dict lappend branch_drops $name [list [expr {abs($x - $spine_x)}] [$entry findITerm A]]
-        } elseif {$y >= $pin_y} {
-            lappend north_drops [list [expr {$y - $pin_y}] [$entry findITerm A]]
-        } else {
-            lappend south_drops [list [expr {$pin_y - $y}] [$entry findITerm A]]
+        set size [expr {$kind eq "gates" ? $gate_tap_size : $tap_size}]
+        set parts [spine_split $kind_sinks [expr {int(ceil([llength $kind_sinks] / double($size)))}]]
+        for {set first 0} {$first < [llength $parts]} {incr first 8} {
+            set group_name clk_core_group_${name}_${index}_[expr {$first / 8}]
+            set entry_x [expr {$x + $first / 2}]
+            if {$kind eq "gates"} {
+                set group_name clk_core_group_${name}_${index}_gates_[expr {$first / 8}]
+                set entry_x [expr {$entry_x + 4.0}]
+            }
+            set entry [spine_buffer $::spine_tap_buffer $group_name $entry_x $y]
+            set group_net [spine_net $group_name]
+            [$entry findITerm X] connect $group_net
+            set taps {}
+            foreach tap_sinks [lrange $parts $first [expr {$first + 7}]] {
+                set tap_name clk_core_tap_${name}_${index}_[llength $tap_nets]
+                set count [llength $tap_sinks]
+                set tap [spine_buffer $::spine_tap_buffer $tap_name \
+                    [expr {[tcl::mathop::+ {*}[lmap sink $tap_sinks {lindex $sink 0}]] / $count}] \
+                    [expr {[tcl::mathop::+ {*}[lmap sink $tap_sinks {lindex $sink 1}]] / $count}]]
+                [$tap findITerm A] connect $group_net
+                set tap_net [spine_net $tap_name]
+                [$tap findITerm X] connect $tap_net
+                set gate_loads 0
+                foreach sink $tap_sinks {
+                    [lindex $sink 2] connect $tap_net
+                    if {[lindex $sink 3]} {
+                        set gate_loads [expr {max($gate_loads, [lindex [dict get $::gate_loads [[[lindex $sink 2] getInst] getName]] 1])}]
+                    }
+                }
+                lappend tap_nets ${tap_name}_net
+                lappend taps [list $tap $count $gate_loads]
+            }
+            lappend groups [list $group_name $entry $group_net $taps {}]
+            if {![string match row* $name]} {
+                dict lappend branch_drops $name [list [expr {abs($x - $spine_x)}] [$entry findITerm A]]
+            } elseif {$y >= $pin_y} {
+                lappend north_drops [list [expr {$y - $pin_y}] [$entry findITerm A]]
+            } else {
+                lappend south_drops [list [expr {$pin_y - $y}] [$entry findITerm A]]
+            }
         }
     }
 }
@@ -325,7 +353,7 @@ foreach lane $lanes {
     set group_net [spine_net $group_name]
     [$entry findITerm X] connect $group_net
     [$root findITerm A] connect $group_net
-    lappend groups [list $group_name $entry $group_net [list [list $root $count]] {}]
+    lappend groups [list $group_name $entry $group_net [list [list $root $count 0]] {}]
     dict lappend branch_drops $band_name [list [expr {abs($x - $spine_x)}] [$entry findITerm A]]
 }
 utl::info FLW 968 "clk_core lanes: [llength $lanes] roots, $lane_leaf_count leaves, [llength $lane_clock_pins] launch flops"
@@ -361,15 +389,25 @@ foreach side {north south} {
 
 # Balance at the slow corner on the arrival at each tap plus an allowance for the
 # tree that the tool will build under it. A tap of one cluster of eight sinks gets a
-# leaf tree about 0.13 ns shorter than one of seven.
+# leaf tree about 0.13 ns shorter than one of seven. Behind a tap of clock gates
+# come the gate and the tree below it, one level for each eight-fold of the most
+# flops behind one of the tap's gates.
 proc spine_leaf {count} {
     expr {0.30 + 0.022 * ceil($count / 8.0)}
 }
 
+proc spine_gate_tree {loads} {
+    expr {0.15 + 0.14 * max(1, ceil(log($loads) / log(8.0)))}
+}
+
 proc spine_tap_arrival {tap} {
-    lassign $tap inst count
+    lassign $tap inst count gate_loads
     if {![dict exists $::lane_root_sinks [$inst getName]]} {
-        return [expr {[get_property [get_pins [$inst getName]/A] arrival_max_rise] + [spine_leaf $count]}]
+        set allowance [spine_leaf $count]
+        if {$gate_loads > 0} {
+            set allowance [expr {$allowance + [spine_gate_tree $gate_loads]}]
+        }
+        return [expr {[get_property [get_pins [$inst getName]/A] arrival_max_rise] + $allowance}]
     }
     set pins [dict get $::lane_root_sinks [$inst getName]]
     set sum 0.0
@@ -466,12 +504,16 @@ foreach object $::lane_kept {
     $object setDoNotTouch 1
 }
 
-# The tool builds only the trees below the taps, and the stock trees of the other
+# The tool builds only the trees below the taps and the clock gates, and the stock trees of the other
 # clocks. A clock's tree starts at the first net past its port, through the strobe
 # gate, that has more than one load: a net behind a gate that is not listed gets no
 # tree. CTS_ARGS replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so they are repeated.
 # SRAM clock pins join the register trees as plain sinks (-no_insertion_delay).
 set root_nets $tap_nets
+foreach gate [dict keys $::gate_loads] {
+    lappend root_nets [lindex [dict get $::gate_loads $gate] 0]
+}
+utl::info FLW 964 "clk_core gates: [dict size $::gate_loads], each with a tree of its own"
 foreach clock [all_clocks] {
     if {[get_name $clock] eq "clk_core" || [get_property $clock is_generated]} {
         continue

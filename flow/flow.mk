@@ -17,7 +17,7 @@ SYNTH_INPUTS = $(RTL_FILES) constraints/kulan_ddrc.sdc flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/scan_domains.tcl flow/scan_replace.tcl \
   flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_domains.tcl flow/port_band.tcl flow/lane_place.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl
-CTS_INPUTS = flow/clock_spine.tcl flow/post_cts.tcl
+CTS_INPUTS = flow/clock_spine.tcl flow/clock_balance.tcl flow/post_cts.tcl
 GRT_INPUTS = flow/global_route.tcl
 ROUTE_INPUTS = flow/finish.mk
 ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/eco.mk

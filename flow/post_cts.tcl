@@ -53,6 +53,8 @@ utl::info FLW 950 "clock nets split to the fanout limit: $split_nets"
 global_connect
 estimate_parasitics -placement
 
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+
 # Port budgets follow the tree, so the constraints are read again once it is built
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/kulan_ddrc.sdc

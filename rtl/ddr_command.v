@@ -8,6 +8,7 @@
 module ddr_command (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_enable,
     input  wire [1:0]  cfg_cl,
     input  wire [1:0]  cfg_trcd,
     input  wire [1:0]  cfg_trp,
@@ -89,7 +90,18 @@ module ddr_command (
         endcase
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // init_fire implies the second term, so the gate needs no timer compare
+    wire init_load = init_start || (load_edge && (init_step != INIT_IDLE));
+    wire init_clock;
+
+    clock_gate u_gate_init (
+        .clk         (clk),
+        .enable      (init_load),
+        .test_enable (scan_enable),
+        .gated_clk   (init_clock)
+    );
+
+    always @(posedge init_clock or negedge rst_n) begin
         if (!rst_n) begin
             init_step <= INIT_IDLE;
             init_timer <= 16'd0;

@@ -168,6 +168,7 @@ module kulan_ddrc (
         .reg_rdata             (reg_rdata),
         .clk                   (clk_core),
         .rst_n                 (rst_n),
+        .scan_enable           (scan_enable),
         .cfg_cl                (cfg_cl),
         .cfg_trcd              (cfg_trcd),
         .cfg_trp               (cfg_trp),
@@ -254,6 +255,7 @@ module kulan_ddrc (
             port_core u_port (
                 .clk             (clk_core),
                 .rst_n           (rst_n),
+                .scan_enable     (scan_enable),
                 .req_valid       (port_req_valid[core]),
                 .req_ready       (port_req_ready[core]),
                 .req_write       (port_req_write[core]),
@@ -336,6 +338,7 @@ module kulan_ddrc (
     ) u_queue (
         .clk                (clk_core),
         .rst_n              (rst_n),
+        .scan_enable        (scan_enable),
         .enqueue_valid      (enqueue_valid),
         .enqueue_ready      (enqueue_ready),
         .enqueue_write      (enqueue_write),
@@ -381,6 +384,7 @@ module kulan_ddrc (
             ) u_rank (
                 .clk                 (clk_core),
                 .rst_n               (rst_n),
+                .scan_enable         (scan_enable),
                 .phase               (phase),
                 .init_done           (init_done),
                 .cfg_cl              (cfg_cl),
@@ -418,6 +422,7 @@ module kulan_ddrc (
     rank_scheduler u_scheduler (
         .clk                 (clk_core),
         .rst_n               (rst_n),
+        .scan_enable         (scan_enable),
         .phase               (phase),
         .init_done           (init_done),
         .cfg_cl              (cfg_cl),
@@ -457,6 +462,7 @@ module kulan_ddrc (
     ddr_command u_command (
         .clk                 (clk_core),
         .rst_n               (rst_n),
+        .scan_enable         (scan_enable),
         .cfg_cl              (cfg_cl),
         .cfg_trcd            (cfg_trcd),
         .cfg_trp             (cfg_trp),
@@ -507,6 +513,7 @@ module kulan_ddrc (
     line_store u_line (
         .clk                 (clk_core),
         .rst_n               (rst_n),
+        .scan_enable         (scan_enable),
         .data_valid          (data_valid),
         .data_ready          (data_ready),
         .data_word           (data_word),

@@ -6,6 +6,7 @@
 module line_store (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_enable,
 
     input  wire [3:0]   data_valid,
     output wire [3:0]   data_ready,
@@ -194,15 +195,28 @@ module line_store (
             line_capture_valid <= 1'b0;
             line_capture <= 64'd0;
             write_word_valid <= 1'b0;
-            write_word <= 64'd0;
         end else begin
             line_read_pending <= line_read;
             line_capture_valid <= line_read_pending;
             line_capture <= line_read_data;
             write_word_valid <= line_capture_valid;
-            if (line_capture_valid) begin
-                write_word <= line_capture;
-            end
+        end
+    end
+
+    wire write_word_clock;
+
+    clock_gate u_gate_write_word (
+        .clk         (clk),
+        .enable      (line_capture_valid),
+        .test_enable (scan_enable),
+        .gated_clk   (write_word_clock)
+    );
+
+    always @(posedge write_word_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            write_word <= 64'd0;
+        end else begin
+            write_word <= line_capture;
         end
     end
 
@@ -226,14 +240,17 @@ module line_store (
         .DEPTH       (4),
         .INDEX_WIDTH (2)
     ) u_flight (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .push      (read_grant),
-        .push_data ({grant_core, grant_rank, grant_slot, grant_id, grant_row, grant_bank, grant_column}),
-        .pop       (read_word_valid & read_word_last),
-        .head      (flight_head),
-        .empty     (),
-        .full      ()
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_enable  (scan_enable),
+        .entry_enable (read_grant),
+        .entry_clock  (),
+        .push         (read_grant),
+        .push_data    ({grant_core, grant_rank, grant_slot, grant_id, grant_row, grant_bank, grant_column}),
+        .pop          (read_word_valid & read_word_last),
+        .head         (flight_head),
+        .empty        (),
+        .full         ()
     );
 
     genvar pair;
@@ -273,7 +290,6 @@ module line_store (
             writing_slot <= 2'd0;
             writing_id <= 4'd0;
             error_address_valid <= 1'b0;
-            error_address <= 32'd0;
         end else begin
             error_address_valid <= read_word_valid & read_word_error;
             if (read_word_valid) begin
@@ -289,10 +305,25 @@ module line_store (
                 if (!read_word_last) begin
                     word_errors[word_index] <= read_word_error;
                 end
-                if (read_word_error) begin
-                    error_address <= {4'd0, flight_row, flight_column, flight_bank, flight_rank, 5'd0};
-                end
             end
+        end
+    end
+
+    wire error_address_load = read_word_valid & read_word_error;
+    wire error_address_clock;
+
+    clock_gate u_gate_error_address (
+        .clk         (clk),
+        .enable      (error_address_load),
+        .test_enable (scan_enable),
+        .gated_clk   (error_address_clock)
+    );
+
+    always @(posedge error_address_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            error_address <= 32'd0;
+        end else begin
+            error_address <= {4'd0, flight_row, flight_column, flight_bank, flight_rank, 5'd0};
         end
     end
 
@@ -344,19 +375,24 @@ module line_store (
         for (core = 0; core < 4; core = core + 1) begin : g_line
             localparam [1:0] CORE = core;
 
+            // The exact push passes the flight head select, too late for the
+            // gate, so the entries open at every line end
             register_fifo #(
                 .WIDTH       (12),
                 .DEPTH       (16),
                 .INDEX_WIDTH (4)
             ) u_lines (
-                .clk       (clk),
-                .rst_n     (rst_n),
-                .push      (line_end & ~bypass_word & (flight_core == CORE)),
-                .push_data (line_entry),
-                .pop       (return_line_done & return_grant[core]),
-                .head      (line_heads[12*core +: 12]),
-                .empty     (line_empty[core]),
-                .full      ()
+                .clk          (clk),
+                .rst_n        (rst_n),
+                .scan_enable  (scan_enable),
+                .entry_enable (line_end),
+                .entry_clock  (),
+                .push         (line_end & ~bypass_word & (flight_core == CORE)),
+                .push_data    (line_entry),
+                .pop          (return_line_done & return_grant[core]),
+                .head         (line_heads[12*core +: 12]),
+                .empty        (line_empty[core]),
+                .full         ()
             );
 
             reg [1:0] core_credit;

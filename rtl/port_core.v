@@ -7,6 +7,7 @@
 module port_core (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_enable,
 
     input  wire        req_valid,
     output reg         req_ready,
@@ -128,6 +129,7 @@ module port_core (
     wire       pending_full;
     reg  [1:0] send_index;
     reg  [7:0] write_count;
+    wire       pending_clock;
 
     wire word_leave = data_valid & data_ready;
     wire word_leave_last = word_leave & (send_index == 2'd3);
@@ -140,22 +142,26 @@ module port_core (
         .DEPTH       (8),
         .INDEX_WIDTH (3)
     ) u_pending (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .push      (write_leave),
-        .push_data ({enqueue_rank, write_slot}),
-        .pop       (word_leave_last),
-        .head      (pending_head),
-        .empty     (pending_empty),
-        .full      (pending_full)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_enable  (scan_enable),
+        .entry_enable (write_leave),
+        .entry_clock  (pending_clock),
+        .push         (write_leave),
+        .push_data    ({enqueue_rank, write_slot}),
+        .pop          (word_leave_last),
+        .head         (pending_head),
+        .empty        (pending_empty),
+        .full         (pending_full)
     );
 
     // Write count of each rank, one register per slice because the slang
-    // front end drops a part-select written at a variable index
+    // front end drops a part-select written at a variable index. The counts
+    // load only on write_leave, so they run on the pending entries' clock.
     genvar rank;
     generate
         for (rank = 0; rank < 4; rank = rank + 1) begin : g_write_count
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge pending_clock or negedge rst_n) begin
                 if (!rst_n)
                     write_count[2*rank +: 2] <= 2'd0;
                 else if (write_leave && (enqueue_rank == rank))
@@ -189,20 +195,33 @@ module port_core (
     // Write data register; one word every other cycle is ample for the bus
     reg  [63:0] word_head;
     reg         word_head_valid;
+    wire        word_head_clock;
 
     wire word_head_valid_next = word_take | (word_head_valid & ~word_leave);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            word_head <= 64'd0;
             word_head_valid <= 1'b0;
             wr_ready <= 1'b0;
         end else begin
             word_head_valid <= word_head_valid_next;
-            if (word_take) begin
-                word_head <= wr_data;
-            end
             wr_ready <= ~word_head_valid_next & (unfinished_writes_next != 4'd0);
+        end
+    end
+
+    // Gated on the wr_ready flop, because wr_valid comes from the pin too late for the gate
+    clock_gate u_gate_word_head (
+        .clk         (clk),
+        .enable      (wr_ready),
+        .test_enable (scan_enable),
+        .gated_clk   (word_head_clock)
+    );
+
+    always @(posedge word_head_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            word_head <= 64'd0;
+        end else if (word_take) begin
+            word_head <= wr_data;
         end
     end
 
@@ -221,40 +240,60 @@ module port_core (
     wire from_queue = output_open & ~queue_empty;
     wire from_return = output_open & queue_empty & return_valid;
 
-    // The queue never fills because line store holds one credit per entry
+    // The queue never fills because line store holds one credit per entry.
+    // Its entries open with every returned word, since the exact push needs
+    // rd_ready from the pin.
     register_fifo #(
         .WIDTH       (70),
         .DEPTH       (3),
         .INDEX_WIDTH (2)
     ) u_output_queue (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .push      (return_valid & ~from_return),
-        .push_data (return_entry),
-        .pop       (from_queue),
-        .head      (queue_head),
-        .empty     (queue_empty),
-        .full      ()
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_enable  (scan_enable),
+        .entry_enable (return_valid),
+        .entry_clock  (),
+        .push         (return_valid & ~from_return),
+        .push_data    (return_entry),
+        .pop          (from_queue),
+        .head         (queue_head),
+        .empty        (queue_empty),
+        .full         ()
     );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rd_valid <= 1'b0;
-            rd_data <= 64'd0;
-            rd_id <= 4'd0;
-            rd_last <= 1'b0;
-            rd_error <= 1'b0;
             return_pop <= 1'b0;
         end else begin
             return_pop <= from_queue | from_return;
             if (output_open) begin
                 rd_valid <= ~queue_empty | return_valid;
             end
-            if (from_queue) begin
-                {rd_data, rd_id, rd_last, rd_error} <= queue_head;
-            end else if (from_return) begin
-                {rd_data, rd_id, rd_last, rd_error} <= return_entry;
-            end
+        end
+    end
+
+    // The exact loads need rd_ready from the pin, too late for the gate, so
+    // the gate opens whenever a word is queued or returned
+    wire read_output_clock;
+
+    clock_gate u_gate_read_output (
+        .clk         (clk),
+        .enable      (~queue_empty | return_valid),
+        .test_enable (scan_enable),
+        .gated_clk   (read_output_clock)
+    );
+
+    always @(posedge read_output_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_data <= 64'd0;
+            rd_id <= 4'd0;
+            rd_last <= 1'b0;
+            rd_error <= 1'b0;
+        end else if (from_queue) begin
+            {rd_data, rd_id, rd_last, rd_error} <= queue_head;
+        end else if (from_return) begin
+            {rd_data, rd_id, rd_last, rd_error} <= return_entry;
         end
     end
 

@@ -9,6 +9,7 @@ module queue_manager #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_enable,
 
     input  wire [3:0]   enqueue_valid,
     output wire [3:0]   enqueue_ready,
@@ -100,21 +101,25 @@ module queue_manager #(
             wire        stage_full;
             wire [27:0] stage_head;
             wire        taken = enqueue_grant[core] | enqueue_grant[4+core] | enqueue_grant[8+core] | enqueue_grant[12+core];
+            wire        stage_push = enqueue_valid[core] & ~stage_full;
 
             register_fifo #(
                 .WIDTH       (28),
                 .DEPTH       (2),
                 .INDEX_WIDTH (1)
             ) u_stage (
-                .clk       (clk),
-                .rst_n     (rst_n),
-                .push      (enqueue_valid[core] & ~stage_full),
-                .push_data ({enqueue_write[core], enqueue_rank[2*core +: 2], enqueue_bank[2*core +: 2],
-                             enqueue_row[13*core +: 13], enqueue_column[6*core +: 6], enqueue_id[4*core +: 4]}),
-                .pop       (taken),
-                .head      (stage_head),
-                .empty     (stage_empty),
-                .full      (stage_full)
+                .clk          (clk),
+                .rst_n        (rst_n),
+                .scan_enable  (scan_enable),
+                .entry_enable (stage_push),
+                .entry_clock  (),
+                .push         (stage_push),
+                .push_data    ({enqueue_write[core], enqueue_rank[2*core +: 2], enqueue_bank[2*core +: 2],
+                                enqueue_row[13*core +: 13], enqueue_column[6*core +: 6], enqueue_id[4*core +: 4]}),
+                .pop          (taken),
+                .head         (stage_head),
+                .empty        (stage_empty),
+                .full         (stage_full)
             );
 
             assign enqueue_ready[core] = ~stage_full;
@@ -262,6 +267,7 @@ module queue_manager #(
             ) u_window (
                 .clk                 (clk),
                 .rst_n               (rst_n),
+                .scan_enable         (scan_enable),
                 .accept              (queue_accept[queue]),
                 .accept_count        (accept_count[6*queue +: 6]),
                 .full                (queue_full[queue]),

@@ -9,6 +9,7 @@ module queue_window #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_enable,
 
     input  wire        accept,
     output reg  [5:0]  accept_count,
@@ -53,7 +54,16 @@ module queue_window #(
     assign full = same_index & lap;
     assign refill_request = (~same_index | lap) & (in_window < WINDOW_SIZE);
 
-    always @(posedge clk or negedge rst_n) begin
+    wire counters_clock;
+
+    clock_gate u_gate_counters (
+        .clk         (clk),
+        .enable      (accept | refill_issue | remove),
+        .test_enable (scan_enable),
+        .gated_clk   (counters_clock)
+    );
+
+    always @(posedge counters_clock or negedge rst_n) begin
         if (!rst_n) begin
             accept_count <= 6'd0;
             refill_index <= 6'd0;
@@ -106,9 +116,28 @@ module queue_window #(
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     valid <= 1'b0;
-                    entry <= 31'd0;
                 end else if (move[i]) begin
                     valid <= valids[i+1] & ~removed[i+1];
+                end
+            end
+
+            // Entry and slot are read only while valid is set, so they load
+            // only when a valid entry moves in. For the top position that is
+            // move & append.
+            wire entry_load = move[i] & valids[i+1] & ~removed[i+1];
+            wire entry_clock;
+
+            clock_gate u_gate_entry (
+                .clk         (clk),
+                .enable      (entry_load),
+                .test_enable (scan_enable),
+                .gated_clk   (entry_clock)
+            );
+
+            always @(posedge entry_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    entry <= 31'd0;
+                end else begin
                     entry <= entries[31*(i+1) +: 31];
                 end
             end
@@ -119,10 +148,10 @@ module queue_window #(
             if (WRITE != 0) begin : g_slot
                 reg [1:0] slot;
 
-                always @(posedge clk or negedge rst_n) begin
+                always @(posedge entry_clock or negedge rst_n) begin
                     if (!rst_n) begin
                         slot <= 2'd0;
-                    end else if (move[i]) begin
+                    end else begin
                         slot <= slots[2*(i+1) +: 2];
                     end
                 end

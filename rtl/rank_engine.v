@@ -10,6 +10,7 @@ module rank_engine #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_enable,
     input  wire [1:0]  phase,
     input  wire        init_done,
     input  wire [1:0]  cfg_cl,
@@ -70,6 +71,16 @@ module rank_engine #(
     wire granted = grant_valid && (grant_rank == RANK_ID);
     wire refreshed = refresh_grant_valid && (refresh_grant_rank == RANK_ID);
 
+    // The timers change only on a tick, a grant or refresh of this rank, or before init is done
+    wire timers_clock;
+
+    clock_gate u_gate_timers (
+        .clk         (clk),
+        .enable      (tick | granted | refreshed | ~init_done),
+        .test_enable (scan_enable),
+        .gated_clk   (timers_clock)
+    );
+
     // Burst shape from the timing registers
     wire [1:0] read_activate = 2'd0 - cfg_cl - cfg_trcd;
     wire [1:0] write_activate = 2'd3 - cfg_trcd;
@@ -111,7 +122,7 @@ module rank_engine #(
     genvar bank;
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge timers_clock or negedge rst_n) begin
                 if (!rst_n)
                     bank_busy[5*bank +: 5] <= 5'd0;
                 else if (granted && (grant_bank == bank))
@@ -123,7 +134,7 @@ module rank_engine #(
     endgenerate
 
     // Rank timers
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge timers_clock or negedge rst_n) begin
         if (!rst_n) begin
             precharge_busy <= 5'd0;
             turnaround_busy <= 4'd0;
@@ -162,7 +173,7 @@ module rank_engine #(
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge timers_clock or negedge rst_n) begin
         if (!rst_n)
             refresh_timer <= 16'd0;
         else if (!init_done)

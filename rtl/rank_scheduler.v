@@ -8,6 +8,7 @@
 module rank_scheduler (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_enable,
     input  wire [1:0]   phase,
     input  wire         init_done,
     input  wire [1:0]   cfg_cl,
@@ -116,6 +117,22 @@ module rank_scheduler (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             grant_valid <= 1'b0;
+        end else begin
+            grant_valid <= burst_decision;
+        end
+    end
+
+    wire grant_clock;
+
+    clock_gate u_gate_grant (
+        .clk         (clk),
+        .enable      (burst_decision),
+        .test_enable (scan_enable),
+        .gated_clk   (grant_clock)
+    );
+
+    always @(posedge grant_clock or negedge rst_n) begin
+        if (!rst_n) begin
             grant_rank <= 2'd0;
             grant_core <= 2'd0;
             grant_write <= 1'b0;
@@ -126,18 +143,15 @@ module rank_scheduler (
             grant_slot <= 2'd0;
             grant_position <= 2'd0;
         end else begin
-            grant_valid <= burst_decision;
-            if (burst_decision) begin
-                grant_rank <= rank_choice;
-                grant_core <= core_choices[2*rank_choice +: 2];
-                grant_write <= chosen_write;
-                grant_bank <= chosen[28:27];
-                grant_row <= chosen[26:14];
-                grant_column <= chosen[13:8];
-                grant_id <= chosen[7:4];
-                grant_slot <= chosen[3:2];
-                grant_position <= chosen[1:0];
-            end
+            grant_rank <= rank_choice;
+            grant_core <= core_choices[2*rank_choice +: 2];
+            grant_write <= chosen_write;
+            grant_bank <= chosen[28:27];
+            grant_row <= chosen[26:14];
+            grant_column <= chosen[13:8];
+            grant_id <= chosen[7:4];
+            grant_slot <= chosen[3:2];
+            grant_position <= chosen[1:0];
         end
     end
 
@@ -146,7 +160,7 @@ module rank_scheduler (
     // variable index.
     generate
         for (rank = 0; rank < 4; rank = rank + 1) begin : g_pointer
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge grant_clock or negedge rst_n) begin
                 if (!rst_n)
                     core_pointer[2*rank +: 2] <= 2'd0;
                 else if (burst_decision && (rank_choice == rank))

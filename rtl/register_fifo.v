@@ -6,6 +6,9 @@ module register_fifo #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_enable,
+    input  wire             entry_enable,
+    output wire             entry_clock,
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
     input  wire             pop,
@@ -23,13 +26,22 @@ module register_fifo #(
     reg  [INDEX_WIDTH:0]   count;
     wire [WIDTH*DEPTH-1:0] entries;
 
+    // Entry clock gate. entry_enable must be high in every cycle with a push,
+    // and push still selects the entry that loads.
+    clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (entry_enable),
+        .test_enable (scan_enable),
+        .gated_clk   (entry_clock)
+    );
+
     genvar i;
     generate
         for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
             localparam [INDEX_WIDTH-1:0] INDEX = i;
             reg [WIDTH-1:0] value;
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge entry_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     value <= {WIDTH{1'b0}};
                 end else if (push && write_index == INDEX) begin

@@ -15,6 +15,7 @@ module register_port (
     output reg  [31:0] reg_rdata,
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_enable,
     output reg  [1:0]  cfg_cl,
     output reg  [1:0]  cfg_trcd,
     output reg  [1:0]  cfg_trp,
@@ -121,22 +122,34 @@ module register_port (
     reg  [31:0] command_data;
 
     wire command_start = request_core & ~done & ~command_valid;
+    wire command_clock;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             command_valid <= 1'b0;
-            command_write <= 1'b0;
-            command_address <= 8'd0;
-            command_data <= 32'd0;
             done <= 1'b0;
         end else begin
             command_valid <= command_start;
-            if (command_start) begin
-                command_write <= request_write;
-                command_address <= request_address;
-                command_data <= request_data;
-            end
             done <= request_core & (done | command_valid);
+        end
+    end
+
+    clock_gate u_gate_command (
+        .clk         (clk),
+        .enable      (command_start),
+        .test_enable (scan_enable),
+        .gated_clk   (command_clock)
+    );
+
+    always @(posedge command_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            command_write <= 1'b0;
+            command_address <= 8'd0;
+            command_data <= 32'd0;
+        end else begin
+            command_write <= request_write;
+            command_address <= request_address;
+            command_data <= request_data;
         end
     end
 
@@ -153,7 +166,25 @@ module register_port (
 
     // Configuration registers
 
+    wire configuration_write = write_timing0 | write_timing1 | write_gate | write_emrs;
+    wire configuration_clock;
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            init_start <= 1'b0;
+        end else begin
+            init_start <= write_control & command_data[0] & ~init_busy & ~init_done;
+        end
+    end
+
+    clock_gate u_gate_configuration (
+        .clk         (clk),
+        .enable      (configuration_write),
+        .test_enable (scan_enable),
+        .gated_clk   (configuration_clock)
+    );
+
+    always @(posedge configuration_clock or negedge rst_n) begin
         if (!rst_n) begin
             cfg_cl <= 2'd3;
             cfg_trcd <= 2'd1;
@@ -168,7 +199,6 @@ module register_port (
             cfg_init_wait <= 16'd6875;
             cfg_gate_offset <= 16'h4444;
             cfg_emrs <= 13'd0;
-            init_start <= 1'b0;
         end else begin
             if (write_timing0) begin
                 cfg_cl <= command_data[1:0];
@@ -191,7 +221,6 @@ module register_port (
             if (write_emrs) begin
                 cfg_emrs <= command_data[12:0];
             end
-            init_start <= write_control & command_data[0] & ~init_busy & ~init_done;
         end
     end
 
@@ -214,7 +243,6 @@ module register_port (
             ecc_uncorrected <= 16'd0;
             strobe_errors <= 16'd0;
             parity_sticky <= 1'b0;
-            ecc_address <= 32'd0;
         end else begin
             if (clear_errors) begin
                 ecc_corrected <= {14'd0, ecc_corrected_count};
@@ -226,9 +254,23 @@ module register_port (
                 strobe_errors <= strobe_sum[16] ? 16'hFFFF : strobe_sum[15:0];
             end
             parity_sticky <= parity_error | (parity_sticky & ~clear_errors);
-            if (error_address_valid) begin
-                ecc_address <= error_address;
-            end
+        end
+    end
+
+    wire ecc_address_clock;
+
+    clock_gate u_gate_ecc_address (
+        .clk         (clk),
+        .enable      (error_address_valid),
+        .test_enable (scan_enable),
+        .gated_clk   (ecc_address_clock)
+    );
+
+    always @(posedge ecc_address_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            ecc_address <= 32'd0;
+        end else begin
+            ecc_address <= error_address;
         end
     end
 
@@ -251,12 +293,19 @@ module register_port (
         endcase
     end
 
+    wire read_data_clock;
+
+    clock_gate u_gate_read_data (
+        .clk         (clk),
+        .enable      (command_valid),
+        .test_enable (scan_enable),
+        .gated_clk   (read_data_clock)
+    );
+
     // No reset on the returned word, so a core reset racing the acknowledge
     // cannot change it while the reg side takes it.
-    always @(posedge clk) begin
-        if (command_valid) begin
-            read_data <= read_value;
-        end
+    always @(posedge read_data_clock) begin
+        read_data <= read_value;
     end
 
 endmodule

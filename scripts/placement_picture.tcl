@@ -81,9 +81,14 @@ proc mark {inst colour size symbol} {
 # scale, so each gets a marker, and the trunk and branch wires are drawn.
 set spine 0
 set lanes 0
+set gates 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^clk_core_(root$|spine_|branch_|group_|tap_)} $name]} {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        gui::highlight_inst $name 3
+        mark $inst cyan 14 "\u25cf"
+        incr gates
+    } elseif {[regexp {^clk_core_(root$|spine_|branch_|group_|tap_)} $name]} {
         gui::highlight_inst $name 3
         mark $inst white 10 "\u25c6"
         incr spine
@@ -101,6 +106,7 @@ foreach net [$block getNets] {
 puts "Cells: $cells placed, $coloured coloured by unit"
 puts "Clock spine cells: $spine"
 puts "Lane clock drivers: $lanes"
+puts "Clock gates: $gates"
 
 # SRAM names
 set srams 0
@@ -121,6 +127,7 @@ foreach {group units text} $legend {
 }
 lappend entries white "\u25c6" "clk_core spine, branch and tap cells ($spine)"
 lappend entries orange "\u25b2" "lane clock drivers ([expr {$lanes ? $lanes : "none"}])"
+lappend entries cyan "\u25cf" "clock gates, read gates included ([expr {$gates ? $gates : "none"}])"
 lappend entries magenta "\u2014" "clk_core trunk and branch wires"
 set index 0
 foreach {colour symbol text} $entries {

@@ -111,6 +111,34 @@ foreach inst [$block getInsts] {
         dict set category $inst flop
     }
 }
+
+# Clock gates and the flops that they clock, through buffers and inverters
+set gated_by [dict create]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    dict set category $inst gate
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[is_flop $load]} {
+                dict set gated_by $load [$inst getName]
+            } elseif {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+                lappend nets [[$load getFirstOutput] getNet]
+            }
+        }
+    }
+}
 foreach inst [$block getInsts] {
     if {![dict exists $category $inst] || [dict get $category $inst] ne "flop"} {
         continue
@@ -131,7 +159,7 @@ foreach inst [$block getInsts] {
 }
 
 # Counts and area per unit group
-set kinds {flop mux other sram}
+set kinds {flop mux other sram gate gated}
 set rows [dict create]
 set total_cells 0
 foreach inst [$block getInsts] {
@@ -155,6 +183,13 @@ foreach inst [$block getInsts] {
         dict with rows $group {
             lappend instances $unit
         }
+    }
+    if {$kind eq "gate"} {
+        dict set rows $group gate count [expr {[dict get $rows $group gate count] + 1}]
+        set kind other
+    }
+    if {[dict exists $gated_by $inst]} {
+        dict set rows $group gated count [expr {[dict get $rows $group gated count] + 1}]
     }
     dict set rows $group $kind count [expr {[dict get $rows $group $kind count] + 1}]
     dict set rows $group $kind area [expr {[dict get $rows $group $kind area] + [cell_area $inst]}]
@@ -199,7 +234,7 @@ proc unit_title {group instances} {
     return "``$group``"
 }
 
-set count_table [list {unit module instances flops "enable muxes" "other logic" "standard cells" SRAMs}]
+set count_table [list {unit module instances flops "enable muxes" "other logic" "standard cells" SRAMs "clock gates" "gated flops"}]
 set area_table [list {unit flops "enable muxes" "other logic" "standard cells" SRAMs total}]
 set sums [dict create]
 foreach kind $kinds {
@@ -216,12 +251,13 @@ foreach {group module} $order {
         dict set sums $kind count [expr {[dict get $sums $kind count] + [dict get $row $kind count]}]
         dict set sums $kind area [expr {[dict get $sums $kind area] + [dict get $row $kind area]}]
     }
-    lassign $counts flops muxes other srams
+    lassign $counts flops muxes other srams gates gated_flops
     lassign $areas flop_area mux_area other_area sram_area
     set title [unit_title $group [dict get $row instances]]
     set instances [llength [dict get $row instances]]
     lappend count_table [list $title [expr {$module eq "" ? "-" : $module}] [expr {$instances ? $instances : "-"}] \
-        [thousands $flops] [thousands $muxes] [thousands $other] [thousands [expr {$flops + $muxes + $other}]] $srams]
+        [thousands $flops] [thousands $muxes] [thousands $other] [thousands [expr {$flops + $muxes + $other}]] $srams \
+        $gates [thousands $gated_flops]]
     lappend area_table [list $title [thousands $flop_area] [thousands $mux_area] [thousands $other_area] \
         [thousands [expr {$flop_area + $mux_area + $other_area}]] [thousands $sram_area] \
         [thousands [expr {$flop_area + $mux_area + $other_area + $sram_area}]]]
@@ -231,7 +267,7 @@ foreach kind $kinds {
     set ${kind}_area [dict get $sums $kind area]
 }
 lappend count_table [list total - - [thousands $flop] [thousands $mux] [thousands $other] \
-    [thousands [expr {$flop + $mux + $other}]] $sram]
+    [thousands [expr {$flop + $mux + $other}]] $sram $gate [thousands $gated]]
 lappend area_table [list total [thousands $flop_area] [thousands $mux_area] [thousands $other_area] \
     [thousands [expr {$flop_area + $mux_area + $other_area}]] [thousands $sram_area] \
     [thousands [expr {$flop_area + $mux_area + $other_area + $sram_area}]]]
@@ -246,6 +282,9 @@ puts $channel ""
 puts $channel "Area per unit (um2):"
 puts $channel ""
 puts $channel [rst_table $area_table 1]
+puts $channel ""
+puts $channel [format "%s of the %s flops (%.1f%%) are clocked by one of the %s clock gates, which count as other logic." \
+    [thousands $gated] [thousands $flop] [expr {100.0 * $gated / max(1, $flop)}] $gate]
 puts $channel ""
 puts $channel [format "Yosys found an enable on %s of the %s flops. %s of them have a mux2 in front of D\
 and %s a pair of gates that does the same job (mostly nand2 into o21ai), and these are counted as enable\
