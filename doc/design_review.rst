@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, by
-reading alone, and a second reading of the plan followed. Each finding below
+reading alone, and a second reading of the plan followed. The clock gating
+section was read in the same way before its RTL was written, with concrete
+cases worked through it (rows R4). Each finding below
 has a failing case worked through the plan, the fix that the specification
 now carries, and the test or run that covers it. Bench runs are named by
 their plusargs.
@@ -216,3 +218,126 @@ their plusargs.
      - Murphi model of the issue pipeline in ``make model``:
        ``issue_port_stall`` (window of two) must fail on its burst bound and
        ``issue_port_stall_lookahead_1`` must pass
+   * - R4-1
+     - ``rst_core_n`` is released while a gate's enable changes. The gate's
+       latch has no reset, and an unknown enable makes the gated clock go
+       from 0 to X, which an RTL flop behind it takes as an edge and loads
+       a known value, so the four-state reset check cannot see it.
+     - low
+     - Every gate enable is a function of flops with an asynchronous reset,
+       never an SRAM output or a pin, so it holds its reset value until the
+       first edge after the release and the latch is transparent in every
+       low phase before it. The specification states the rule. The reset
+       check is not extended to the latches' state.
+     - ``make reset-x``; sign-off's gate-level runs from random and all-ones
+       start states
+   * - R4-2
+     - ``scan_enable`` opens every gate in shift, but its edge against the
+       gates' latches is timed nowhere: each sign-off mode holds it constant,
+       and the flow cuts its setup. A rise close to a ``clk_core`` edge can
+       find a closed gate, and that group then misses one shift while its
+       chain moves on.
+     - medium
+     - A tester rule in "Interface of kulan_ddrc", Scan and test:
+       ``scan_enable`` changes only while the clocks are low, at least 10 ns
+       before the next rising edge at 25 MHz. The block has no capture mode,
+       and no run checks a capture cycle.
+     - not covered by a run; the scan flush holds ``scan_enable`` high
+       through the whole shift
+   * - R4-3
+     - A gate's clock pin sees the edge one gate and its tree earlier than
+       the flops that drive its enable. The plan's first figures (0.1 ns of
+       latch setup, at most four levels of enable logic) were optimistic:
+       the gate takes 0.20 to 0.35 ns, its setup up to 0.3 ns, and
+       ``accept`` passes the enqueue arbiter.
+     - medium
+     - The specification gives the corrected figures and the estimated
+       setup at the latest gates (about 1.0 ns at the window counters, 0.5 to
+       0.7 ns at the window entries). Pin-driven enables are left out.
+     - sign-off's gating checks at every corner and mode (run 16)
+   * - R4-4
+     - ``rd_ready`` reaches the push of the output queues, so 840 gated
+       entries are port registers besides ``word_head`` and the output
+       registers. A gate tree that lands 0.2 to 0.4 ns off the mean arrival
+       breaks the 300 ps window, and the ``rd_ready`` paths had only 0.1 ns
+       of setup slack.
+     - high
+     - The specification lists all 1,376 gated port registers. The balance
+       step on the built trees brings each gate to the common target, so the
+       gated port registers take the same arrival as the rest.
+     - sign-off's port register window at every corner (run 16); clock
+       report on the trial tree (run 15)
+   * - R4-5
+     - Paths from ungated into gated flops see a later capture clock, and
+       scan paths between chain neighbours of both kinds need hold cells at
+       the fast corner.
+     - medium
+     - Balancing to one target at the slow corner keeps the two kinds within
+       the skew at the fast one. The flow's hold repair covers the rest,
+       with ``scan_enable`` free in its own runs.
+     - sign-off hold at the fast corner in both modes (run 16)
+   * - R4-6
+     - The clock report and the spine could miss flops behind gates.
+     - low
+     - None needed: the clock report takes every register clocked by
+       ``clk_core`` through the gates, and the spine finds the gates among
+       the sinks by their cell and counts the flops behind each.
+     - clock report: 7,196 ``clk_core`` sinks with the gates in, as before
+       (run 15)
+   * - R4-7
+     - The tool does not balance the gates' own trees against the taps, and
+       the spine's estimates miss the gate and its tree. On the first trial
+       tree the latest flop came at 3.03 ns and the skew was 0.79 ns at the
+       slow corner.
+     - high
+     - ``flow/clock_balance.tcl`` measures every sink after the tree is
+       built and pads to one target, cutting the spine's pads back and
+       buffering early gates; gate taps drive at most eight gates; and
+       ``lane_pair``, whose 0.9 ns tree set the latest arrival, stays
+       ungated.
+     - clock report on the trial trees (run 15: 2.543 ns and 0.188 ns at
+       the slow corner); sign-off's clock items (run 16)
+   * - R4-8
+     - A gate's output could be left driving more than eight loads, which
+       ``post_cts.tcl`` does not split.
+     - medium
+     - Every gated net is a root of the tool's tree, which clusters at
+       eight loads.
+     - sign-off's fanout and clock slew items (run 16)
+   * - R4-9
+     - The window entry enable ``move[0] & append`` misses loads for a
+       look-ahead of two or more.
+     - low
+     - The enable is written for every position as ``move[i] & valids[i+1]
+       & ~removed[i+1]``, which is ``move[0] & append`` at a look-ahead of
+       one, the only one that builds.
+     - the bench's twelve runs; ``make lookahead-stop``
+   * - R4-10
+     - A gate enable that covers less than the load would drop a write.
+     - high
+     - Each enable was traced against its group's loads in the RTL. Where
+       the gate opens wider than the load, the exact load stays in front of
+       D. No cycle-by-cycle comparison with the ungated RTL exists.
+     - the locked bench's twelve runs on the gated RTL
+   * - R4-11
+     - In zero-delay simulation a flop behind the gate could take a value
+       launched on the same edge.
+     - low
+     - None needed: the kit's gate model raises the gated clock in the same
+       time step, before the flops' updates, in Verilator and Icarus.
+     - the bench's twelve runs; sign-off's gate-level runs
+   * - R4-12
+     - A mutant in a gate enable that is also kept in front of D changes no
+       output.
+     - medium
+     - Where the gate enable is exactly the load, the condition in front of
+       D is dropped; supersets keep theirs.
+     - sign-off's mutants on the gated RTL (29 of 30, 19 of 20)
+   * - R4-13
+     - The power target rests on the leaf buffers sitting behind the gates,
+       and on activity from one saturated workload run.
+     - medium
+     - Each gate has its own tree below it. The estimate at the clock tree
+       stage, with each gate's open share from an RTL run of the workload,
+       is about 48 mW.
+     - estimate on the trial tree (run 15); sign-off's power (run 16)

@@ -365,31 +365,31 @@ writes to them are ignored. Fields marked RW-I can be written only while
 ``init_done`` is 0; a later write is acknowledged and has no effect, so no burst
 ever sees a parameter change in flight.
 
-============ ======== ========== ================================================
-number       name     access     fields
-============ ======== ========== ================================================
-0x00         CONTROL  W          [0] INIT_START: write 1 to start the init sequence
-0x01         STATUS   R          [0] init_done, [1] init_busy, [2] queue parity error (sticky)
-0x02         TIMING0  RW-I       see below
-0x03         TIMING1  RW-I       [15:0] tREFI, [31:16] INIT_WAIT
-0x04         GATE     RW-I       [4r+3:4r] GATE_OFFSET of rank r, 1 to 15
-0x05         EMRS     RW-I       [12:0] extended mode register value
-0x08         ECC_CORRECTED    R  [15:0] count of corrected beats, saturating
-0x09         ECC_UNCORRECTED  R  [15:0] count of uncorrectable beats, saturating
-0x0A         ECC_ADDRESS      R  [31:0] {4'b0, row, column, bank, rank, 5'b0} of the last uncorrectable line
-0x0B         STROBE_ERRORS    R  [15:0] count of realigned lines, saturating
-0x0C         ERROR_CLEAR      W  writing any value clears the three counters and STATUS[2]
-============ ======== ========== ================================================
+============ ================ ====== ============================================================
+number       name             access fields
+============ ================ ====== ============================================================
+0x00         CONTROL          W      [0] INIT_START: write 1 to start the init sequence
+0x01         STATUS           R      [0] init_done, [1] init_busy, [2] queue parity error (sticky)
+0x02         TIMING0          RW-I   see below
+0x03         TIMING1          RW-I   [15:0] tREFI, [31:16] INIT_WAIT
+0x04         GATE             RW-I   [4r+3:4r] GATE_OFFSET of rank r, 1 to 15
+0x05         EMRS             RW-I   [12:0] extended mode register value
+0x08         ECC_CORRECTED    R      [15:0] count of corrected beats, saturating
+0x09         ECC_UNCORRECTED  R      [15:0] count of uncorrectable beats, saturating
+0x0A         ECC_ADDRESS      R      [31:0] {4'b0, row, column, bank, rank, 5'b0} of the last uncorrectable line
+0x0B         STROBE_ERRORS    R      [15:0] count of realigned lines, saturating
+0x0C         ERROR_CLEAR      W      writing any value clears the three counters and STATUS[2]
+============ ================ ====== ============================================================
 
 The ECC_ADDRESS layout is the request's byte address with bits [31:28] and
 [4:0] zero.
 
 TIMING0 fields, all in tCK:
 
-========= ======= ======= ======= ========
-field     bits    reset   range   note
-========= ======= ======= ======= ========
-CL        [1:0]   3       2 to 3  CAS latency
+========= ======= ======= =========== ===========
+field     bits    reset   range       note
+========= ======= ======= =========== ===========
+CL        [1:0]   3       2 to 3      CAS latency
 tRCD      [3:2]   1       1 to 4 - CL
 tRP       [5:4]   1       1 to 3
 tRAS      [8:6]   2       1 to 7
@@ -398,7 +398,7 @@ tWTR      [12:11] 1       1 to 3
 tMRD      [14:13] 2       1 to 3
 tRC       [18:15] 2       1 to 15
 tRFC      [22:19] 3       1 to 15
-========= ======= ======= ======= ========
+========= ======= ======= =========== ===========
 
 tREFI must be at least 24. Other reset values: tREFI 268, INIT_WAIT 6875 (200 us), GATE_OFFSET 4 for every
 rank, EMRS 0. Values outside a range give undefined DRAM timing.

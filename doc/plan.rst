@@ -150,8 +150,11 @@ step of the parameter costs about 5,300 cells rather than the 1,000 flops of
 that estimate, because IHP has no flip-flop with an enable, so every
 window bit also needs a multiplexer, and the candidate logic grows with the
 square of the window. At 1 the design has 41,323 standard cells and the eight
-SRAMs after synthesis, and 47,190 instances after placement (run 3). The table
-below is taken from run 10's synthesized netlist, which has the same count.
+SRAMs after synthesis, and 47,190 instances after placement (run 3). With the
+clock gates of section Clock gating, the enable logic in front of the groups
+that a gate loads exactly is gone, and synthesis gives 38,340 standard cells
+(654,318 um2, against 41,323 cells and 677,642 um2 in release 1.1). The table
+below is taken from the synthesized netlist of run 16, commit ``0aecf10``.
 Cells that synthesis left unnamed inside a flattened unit are counted with the
 unit whose cells they drive, or failing that the unit that drives them.
 

@@ -161,3 +161,13 @@ is the core. Overflow and DRC are blank where the stage was not reached.
      -
      - 2.95
      - equal in both
+   * - :doc:`run15_gating_trial`
+     - clock gating, commit ``0aecf10``
+     - clock tree, three trees
+     -
+     -
+     -
+     -
+     -
+     - 2.95
+     - 38,340 synthesized

@@ -24,6 +24,16 @@ the reset check pass on the same database, and `signoff run --release`
 on that build passes too. The release note (`doc/release.rst`) lists the
 hand-off views, what the chip adds to the models, and what is left open.
 
+**Release 2.0, in progress, not signed off.** From commit `0aecf10` the RTL
+gates the clock of 4,790 `clk_core` flops (67%) through 101 clock gates, to
+bring the power down from 93.25 mW; the specification's section Clock gating
+gives the groups and the reasons. The checkout therefore builds the gated
+design, not release 1.2's layout, which is rebuilt from commit `6dc53ef` (its
+views from `6c2c81f`). At the clock tree stage the gated tree meets its
+targets (insertion 2.543 ns, skew 0.188 ns at the slow corner) and the power
+is estimated at about 48 mW (run 15). Its sign-off is run 16, below under
+"What is closed and what is open".
+
 ## Targets
 
 Every figure below comes from run 12 (`runs/run12_signoff_pass.rst`): one
@@ -131,6 +141,15 @@ Closed:
   view read-back (layout and timing models) and integration figures.
 
 Open (nothing is on the pending list):
+- Release 2.0, clock gating: the RTL, the flow's tree steps and the
+  specification are in from commit `0aecf10`, and the section had a review of
+  its own (`doc/design_review.rst`, rows R4). CI passes on it. The trees were
+  judged at the clock tree stage (run 15); the layout from this checkout has
+  not yet been signed off, so release 1.2 remains the released layout. Three
+  review cases have no run: the edge of `scan_enable` against the gates'
+  latches is left to a tester rule (R4-2), the reset check does not see the
+  latches' state (R4-1), and no cycle-by-cycle comparison of gated and ungated
+  RTL exists (R4-10).
 - The write lanes meet their window with 0.074 ns (hold) and 0.097 ns
   (setup) at the slow corner, the least margin in the block; the chip's
   routing from these pins to the pads must stay matched within each lane.
