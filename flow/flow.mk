@@ -113,7 +113,7 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 # Hand-off views of the final layout: GDS, LEF and netlist, SPEF and Liberty
-# for each corner, and flat constraints for each mode. The target takes the
+# for each corner, and flat constraints for each mode and corner. The target takes the
 # final files as they stand and never runs the flow: it stops when one is
 # missing. VIEW_RESULTS names another finished layout.
 VIEW_DIR = build/views
@@ -123,6 +123,7 @@ VIEW_FILES = 6_final.odb 6_final.gds
 VIEW_SESSION = env VIEW_DB=$(VIEW_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) PROJECT_DIR=$(CURDIR) \
   FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 2 flow/views.tcl
 VIEW_MODELS = $(foreach corner,slow typ fast,kulan_ddrc_$(corner)_late.lib kulan_ddrc_$(corner)_early.lib)
+VIEW_CONSTRAINTS = $(foreach mode,func shift,$(foreach corner,slow typ fast,kulan_ddrc_$(mode)_$(corner).sdc))
 
 .PHONY: views
 views:
@@ -137,7 +138,10 @@ views:
 	    VIEW_STEP=model VIEW_CORNER=$$corner $(VIEW_SESSION) > $(VIEW_DIR)/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for mode in func shift; do \
-	    VIEW_STEP=constraints VIEW_CORNER=typ VIEW_MODE=$$mode $(VIEW_SESSION) > $(VIEW_DIR)/views_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	    for corner in slow typ fast; do \
+	        VIEW_STEP=constraints VIEW_CORNER=$$corner VIEW_MODE=$$mode $(VIEW_SESSION) \
+	            > $(VIEW_DIR)/views_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; [ $$failed -eq 0 ]
 	for corner in slow typ fast; do \
@@ -147,7 +151,7 @@ views:
 	done
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/kulan_ddrc.gds
 	for view in kulan_ddrc.v kulan_ddrc.lef $(VIEW_MODELS) \
-	    kulan_ddrc_slow.spef kulan_ddrc_typ.spef kulan_ddrc_fast.spef kulan_ddrc_func.sdc kulan_ddrc_shift.sdc; do \
+	    kulan_ddrc_slow.spef kulan_ddrc_typ.spef kulan_ddrc_fast.spef $(VIEW_CONSTRAINTS); do \
 	    test -s $(VIEW_DIR)/$$view || { echo "views: $$view missing" >&2; exit 1; }; \
 	done
 

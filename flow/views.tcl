@@ -1,7 +1,7 @@
 # Hand-off views of the final database
 #
 # make runs the parasitics step first, then the model step once for each
-# corner and the constraints step once for each mode. With several corners
+# corner and the constraints step once for each mode and corner. With several corners
 # loaded, a timing model takes the slow corner's clock-to-output at the fast
 # corner too, which hides hold misses at the top.
 #   VIEW_DB      final database
@@ -43,11 +43,17 @@ read_liberty ${sram}_$sram_suffix.lib
 read_db $::env(VIEW_DB)
 set ::clock_tree_built 1
 
-# Flat constraints of one mode
+# Flat constraints of one mode at one corner
+#
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints find on the timed tree at each corner, as sign-off
+# does. On the gated tree the register chosen at the typical corner sat 30 ps
+# off the slow corner's choice, and one without parasitics 40 ps.
 if {$step eq "constraints"} {
     set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
+    read_spef $directory/kulan_ddrc_$corner.spef
     read_sdc $::env(PROJECT_DIR)/constraints/kulan_ddrc.sdc
-    write_sdc -no_timestamp $directory/kulan_ddrc_$::env(VIEW_MODE).sdc
+    write_sdc -no_timestamp $directory/kulan_ddrc_$::env(VIEW_MODE)_$corner.sdc
     exit
 }
 

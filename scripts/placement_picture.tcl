@@ -86,7 +86,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
         gui::highlight_inst $name 3
-        mark $inst cyan 14 "\u25cf"
+        mark $inst white 14 "\u25cf"
         incr gates
     } elseif {[regexp {^clk_core_(root$|spine_|branch_|group_|tap_)} $name]} {
         gui::highlight_inst $name 3
@@ -127,7 +127,7 @@ foreach {group units text} $legend {
 }
 lappend entries white "\u25c6" "clk_core spine, branch and tap cells ($spine)"
 lappend entries orange "\u25b2" "lane clock drivers ([expr {$lanes ? $lanes : "none"}])"
-lappend entries cyan "\u25cf" "clock gates, read gates included ([expr {$gates ? $gates : "none"}])"
+lappend entries white "\u25cf" "clock gates, read gates included ([expr {$gates ? $gates : "none"}])"
 lappend entries magenta "\u2014" "clk_core trunk and branch wires"
 set index 0
 foreach {colour symbol text} $entries {

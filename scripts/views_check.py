@@ -23,9 +23,10 @@ BLOCKED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 # Tolerances
 #
-# The flat constraints count port budgets from a register chosen at the typical
-# corner, sign-off from the one nearest the mean at each corner: 20 ps between
-# the routed netlist and sign-off. A timing model may be pessimistic by any
+# The flat constraints of each corner count port budgets from the register
+# that sign-off counts them from, and the view's extraction differs a little
+# from sign-off's: 20 ps between the routed netlist and sign-off. A timing
+# model may be pessimistic by any
 # amount, and optimistic by 10 ps at most, which is the rounding of the
 # reports that its arcs are timed from.
 PIN_NM = 5
@@ -303,29 +304,26 @@ def port_bits(netlist):
 
 
 # The flat constraints count port budgets from a register's clock pin inside
-# the block (-reference_pin). At the top that pin is gone, so each such delay
-# is moved by the clock's mean arrival at the registers, as sign-off gives it,
-# taken late for a -max delay at an input and early for its -min, the other
-# way round at an output, by the constraints' own derates.
-def top_constraints(source, target, arrivals):
+# the block (-reference_pin), the same register as sign-off at each corner. At
+# the top that pin is gone, so each such delay is moved by that pin's clock
+# arrival, which the netlist session reads: late for a -max delay at an input
+# and early for its -min, the other way round at an output.
+def top_constraints(source, target, references):
     text = source.read_text().replace("\\\n", " ")
-    derates = dict(re.findall(r"^set_timing_derate -(early|late) (\S+)$", text, re.M))
-    if set(derates) != {"early", "late"}:
-        raise RuntimeError(f"{source}: no plain early and late set_timing_derate")
     pattern = re.compile(r"^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{([^}]+)\}\](.*) "
-                         r"-reference_pin \[get_pins \{[^}]+\}\](.*)$")
+                         r"-reference_pin \[get_pins \{([^}]+)\}\](.*)$")
     lines = []
     for line in text.splitlines():
         found = pattern.match(line)
         if found:
-            command, value, clock, before, after = found.groups()
-            if clock not in arrivals:
-                raise RuntimeError(f"no mean arrival of {clock} in the sign-off report")
+            command, value, clock, before, pin, after = found.groups()
+            if pin not in references:
+                raise RuntimeError(f"no clock arrival at the reference pin {pin} from the netlist session")
             bound = re.search(r" -(min|max) ", before + " ")
             if bound is None:
                 raise RuntimeError(f"delay with neither -min nor -max: {line}")
             late = (bound.group(1) == "max") == (command == "set_input_delay")
-            arrival = arrivals[clock] * float(derates["late" if late else "early"])
+            arrival = references[pin][0 if late else 1]
             shift = arrival if command == "set_input_delay" else -arrival
             line = f"{command} {float(value) + shift:.4f} -clock [get_clocks {{{clock}}}]{before}{after}"
         elif "get_pins" in line:
@@ -358,7 +356,9 @@ def results(log):
         words = line.split()
         if not words:
             continue
-        if words[0] == "SETUP":
+        if words[0] == "REFERENCE" and len(words) == 4:
+            listed[("reference", words[1])] = (float(words[2]), float(words[3]))
+        elif words[0] == "SETUP":
             setup.append(line)
         elif words[0] == "WORST":
             worst[words[3]] = float(words[4])
@@ -382,8 +382,10 @@ def check_timing(views, signoff, output, corners):
     top = output / "kulan_ddrc_top.v"
     wrapper(netlist, top)
 
-    # One sta session for each view, corner and mode
-    sessions = {}
+    # One sta session for each view, corner and mode: the netlist first, since
+    # the model's top takes the reference registers' arrivals from it
+    netlist_sessions = {}
+    bases = {}
     for corner in corners:
         items = []
         for port in sorted(ports):
@@ -392,27 +394,39 @@ def check_timing(views, signoff, output, corners):
                 items.append(f"{port}|{check}|{min(listed)[1] or '' if listed else ''}")
         item_file = output / f"ports_{corner}.txt"
         item_file.write_text("\n".join(items) + "\n")
-        base = {"CHECK_VIEWS": str(views), "CHECK_CORNER": corner, "CHECK_PORTS": str(item_file)}
+        bases[corner] = {"CHECK_VIEWS": str(views), "CHECK_CORNER": corner, "CHECK_PORTS": str(item_file)}
         for mode in ("func", "shift"):
-            sessions[("netlist", mode, corner)] = {**base, "CHECK_PART": "netlist", "CHECK_MODE": mode}
-        arrivals = {}
-        for name, value in report.items():
-            match = re.match(rf"clock_arrival_(\w+)_func_{CORNERS[corner]}_ns$", name)
-            if match:
-                arrivals[match.group(1)] = value
-        sdc = output / f"kulan_ddrc_top_{corner}.sdc"
-        top_constraints(views / "kulan_ddrc_func.sdc", sdc, arrivals)
-        sessions[("model", "func", corner)] = {**base, "CHECK_PART": "model", "CHECK_MODE": "func",
-                                               "CHECK_TOP": str(top), "CHECK_SDC": str(sdc)}
-    logs = {key: output / f"{key[0]}_{key[1]}_{key[2]}.log" for key in sessions}
-    with ThreadPoolExecutor(max_workers=4) as pool:
-        errors = dict(zip(sessions, pool.map(lambda key: run_session(sessions[key], logs[key]), sessions)))
+            netlist_sessions[("netlist", mode, corner)] = {**bases[corner], "CHECK_PART": "netlist", "CHECK_MODE": mode}
+    logs = {}
     found = {}
-    for key, error in errors.items():
-        if error:
-            miss(f"timing: {key[0]} session, {key[1]} at {key[2]}, {error} (see {logs[key]})")
-        else:
-            found[key] = results(logs[key])
+
+    def run_all(sessions):
+        for key in sessions:
+            logs[key] = output / f"{key[0]}_{key[1]}_{key[2]}.log"
+        with ThreadPoolExecutor(max_workers=4) as pool:
+            errors = dict(zip(sessions, pool.map(lambda key: run_session(sessions[key], logs[key]), sessions)))
+        for key, error in errors.items():
+            if error:
+                miss(f"timing: {key[0]} session, {key[1]} at {key[2]}, {error} (see {logs[key]})")
+            else:
+                found[key] = results(logs[key])
+
+    run_all(netlist_sessions)
+    model_sessions = {}
+    for corner in corners:
+        if ("netlist", "func", corner) not in found:
+            continue
+        references = {pin[1]: times for pin, times in found[("netlist", "func", corner)][3].items()
+                      if pin[0] == "reference"}
+        sdc = output / f"kulan_ddrc_top_{corner}.sdc"
+        try:
+            top_constraints(views / f"kulan_ddrc_func_{corner}.sdc", sdc, references)
+        except RuntimeError as error:
+            miss(f"timing: top constraints at {corner}: {error}")
+            continue
+        model_sessions[("model", "func", corner)] = {**bases[corner], "CHECK_PART": "model", "CHECK_MODE": "func",
+                                                     "CHECK_TOP": str(top), "CHECK_SDC": str(sdc)}
+    run_all(model_sessions)
 
     # Constraints clean, and the whole netlist as sign-off saw it
     for (part, mode, corner), (setup, worst, _, _) in sorted(found.items()):
@@ -515,7 +529,8 @@ def main():
     if arguments.only != "layout":
         print(f"SIGNOFF {signoff}")
 
-    needed = ["kulan_ddrc.gds", "kulan_ddrc.lef", "kulan_ddrc.v", "kulan_ddrc_func.sdc", "kulan_ddrc_shift.sdc"]
+    needed = ["kulan_ddrc.gds", "kulan_ddrc.lef", "kulan_ddrc.v"]
+    needed += [f"kulan_ddrc_{mode}_{corner}.sdc" for mode in ("func", "shift") for corner in CORNERS]
     needed += [f"kulan_ddrc_{corner}.spef" for corner in CORNERS]
     needed += [f"kulan_ddrc_{corner}_{side}.lib" for corner in CORNERS for side in ("late", "early")]
     for name in needed:

@@ -16,7 +16,7 @@ if {$part eq "netlist"} {
     read_verilog $views/kulan_ddrc.v
     link_design kulan_ddrc
     read_spef $views/kulan_ddrc_$corner.spef
-    read_sdc $views/kulan_ddrc_$::env(CHECK_MODE).sdc
+    read_sdc $views/kulan_ddrc_$::env(CHECK_MODE)_$corner.sdc
 } else {
     read_liberty -max $views/kulan_ddrc_${corner}_late.lib
     read_liberty -min $views/kulan_ddrc_${corner}_early.lib
@@ -68,6 +68,23 @@ foreach entry $found {
         set accepted [expr {[string range $name 8 end] in $asynchronous}]
     }
     puts "SETUP $part $corner [expr {$accepted ? {accepted} : {miss}}] $name ($heading)"
+}
+
+# Clock arrival at each register that the budgets count from, late and early
+if {$part eq "netlist"} {
+    set source [open $views/kulan_ddrc_$::env(CHECK_MODE)_$corner.sdc]
+    set constraints [read $source]
+    close $source
+    set references {}
+    foreach {match name} [regexp -all -inline -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $constraints] {
+        if {$name ni $references} {
+            lappend references $name
+        }
+    }
+    foreach name $references {
+        set pin [get_pins $name]
+        puts [format "REFERENCE %s %.5f %.5f" $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
 }
 
 # Worst slack of the whole view
