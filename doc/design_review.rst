@@ -77,10 +77,11 @@ their plusargs.
      - medium
      - Write data merged into one stream in the north band, channels of about
        150 um, crossing table per macro row in the specification.
-     - run 12: global route with no overflow, congestion map in runs/
+     - run 16: global route with no overflow, congestion map in runs/
        (``make congestion-map``), and the signal nets across each macro row
-       of the routed design (``make row-crossings``: 227, 252, 278 and 374
-       from the RL row north to the Q0/Q1 row) in the run 12 record
+       of the routed design (``make row-crossings``: 220, 253, 262 and 357
+       from the RL row north to the Q0/Q1 row; run 12: 227, 252, 278 and
+       374)
    * - DR-8
      - A clock trunk along the central band from a south-east pin cannot
        reach the far registers within 2.7 ns.

@@ -642,9 +642,9 @@ stage and an ``sg13g2_buf_4``: a buffer behind each DQ flop, the mask's
 inverter, and an AND gate for each enable. The strobe path has one buffer
 more, which puts the data ahead of the strobe, near the middle of that
 asymmetric window. The lane's cells and nets are marked dont_touch, so the
-flow's repairs cannot split a lane with a hold cell or a resize. In run 12
-the worst lane has 0.097 ns of setup and 0.074 ns of hold slack at the slow
-corner.
+flow's repairs cannot split a lane with a hold cell or a resize. In run 16
+the worst lanes have 0.122 ns of setup and 0.049 ns of hold slack at the slow
+corner (run 12: 0.097 and 0.074 ns).
 
 On the read side DQ is valid 2.2 ns before and after each strobe edge at the
 pins. With the uncertainty, the strobe's delay from its pin to the capture
@@ -750,7 +750,10 @@ Each group loses pad stages while its latest part stays at the target, or
 gains stages of the tap buffer if it is early, and each gate that is still
 early gets ``sg13g2_buf_2`` stages in front of its clock pin, in two rounds.
 The insertion and skew targets (2.7 ns and 0.6 ns) count every flop and SRAM
-clock pin, behind the gates too.
+clock pin, behind the gates too. On the routed layout of run 16 the
+insertion is 2.442 ns and the skew 0.333 ns at the slow corner (1.105 and
+0.127 ns fast), and sign-off reads 48.04 mW on the workload run, of which
+27.91 mW in the clock network and 14.24 mW in the flops.
 
 The kit's gate is on the platform's dont-use list, so the flow's repairs
 never size, clone or remove it; they only buffer around it, and the tree

@@ -1,24 +1,67 @@
-Release 1.2
+Release 2.0
 ===========
 
-Release 1.2 of kulan_ddrc is release 1.1's layout with new timing models.
-The layout is that of run 12, built by one ``make signoff`` from a clean
-checkout of commit ``6dc53ef`` and judged by the ``signoff`` command in
-``func`` and ``shift`` at the slow, typical and fast corners, with the verdict
-SIGNOFF PASS and nothing on the pending list. Release 1.2 changes no cell or
-wire of it.
+Release 2.0 of kulan_ddrc gates the clock of 4,790 of the 7,180 ``clk_core``
+flops (67%) through 101 clock gates, which takes the power on the workload
+run from 93.25 mW to 48.04 mW. The layout is that of run 16, built by one
+``make signoff`` from a clean checkout of commit ``0aecf10`` and judged by
+the ``signoff`` command in ``func`` and ``shift`` at the slow, typical and fast
+corners, with the verdict SIGNOFF PASS and nothing on the pending list. The
+gated groups, the gate, its test enable and its place in the clock tree are
+given in the specification, section Clock gating, and the review of that
+section in "Design review", rows R4. The timing models are built as in
+release 1.2, and the views of release 2.0 come from commit ``13698c4``.
 
-The models of release 1.1 read the requestor inputs up to 0.20 ns more
-optimistic than sign-off, since write_timing_model leaves the block's derates
-out. Each corner now has a late and an early model whose every arc is the
-block's own worst path as sign-off times it, with its derates and its input
-drivers. Against sign-off, every port check of the models is at most 9 ps
-optimistic and mostly within a few picoseconds, and the views check now fails
-any port check more than 10 ps optimistic ("Run 13: timing models at least as
-pessimistic as sign-off"). The chip adds its own clock uncertainty and its
-derates up to the block's pins, and sets the block's own cell derate to 1.0.
-For the write lanes it sets the model arcs aside and works from the lane
-table instead. "Integration notes", section Timing models, gives the details.
+Power
+-----
+
+Sign-off's power check, typical corner, on the bench's workload run:
+
+=============== =============== ===============
+group           release 1.1     release 2.0
+                (run 12, mW)    (run 16, mW)
+=============== =============== ===============
+clock network   49.02           27.91
+flops           38.35           14.24
+logic           1.99            1.98
+SRAMs           3.90            3.90
+total           93.25           48.04
+=============== =============== ===============
+
+The clock network still carries the spine, the taps and their pad stages at
+full rate. Behind the gates, the flops and their trees run only in the
+cycles in which their group loads.
+
+Cells and area
+--------------
+
+Where a gate loads its group exactly, the enable logic in front of the flops
+is gone. Standard cells of the synthesized netlist per unit (area in um2),
+from the unit tables of release 1.1 (run 10's netlist, the same as run 12's)
+and release 2.0 (run 16), with the flops behind a clock gate:
+
+================ ========= ========= ========= ========= ==================
+unit             cells 1.1 cells 2.0 area 1.1  area 2.0  flops behind a gate
+================ ========= ========= ========= ========= ==================
+``g_port[0-3]``  8,916     8,948     154,688   156,118   1,536 of 1,896
+``u_queue``      12,452    9,864     216,623   196,979   1,824 of 2,537
+``g_rank[0-3]``  3,985     4,009     48,773    48,662    200 of 362
+``u_scheduler``  1,602     1,500     16,591    14,635    42 of 49
+``u_line``       9,025     8,924     145,294   144,087   979 of 1,650
+``u_encode``     379       379       7,976     7,976     0 of 80
+``u_decode``     812       812       11,171    11,171    0 of 73
+``g_lane[0-4]``  1,872     1,907     36,471    36,814    390 of 521
+``u_command``    380       393       5,637     5,734     20 of 53
+``u_read``       585       546       9,540     9,177     0 of 104
+``u_register``   1,311     1,054     24,681    22,769    189 of 320
+``u_*_reset``    4         4         196       196       0 of 4
+total            41,323    38,340    677,642   654,318   5,180 of 7,649
+================ ========= ========= ========= ========= ==================
+
+The lanes' 390 flops behind a gate are the strobe domains behind their read
+gates, as in release 1.1; ``clk_core`` has 4,790 of its 7,180 flops behind
+its 101 gates. After routing the block holds 49,916 cells (release 1.1:
+51,678).
 
 Hand-off views
 --------------
@@ -36,11 +79,12 @@ routed netlist                    ``kulan_ddrc.v``
 parasitics, slow, typical, fast   ``kulan_ddrc_slow.spef``, ``_typ``, ``_fast``
 timing models, functional mode    ``kulan_ddrc_slow_late.lib`` and ``_early.lib``,
                                   and the same for ``typ`` and ``fast``
-constraints                       ``kulan_ddrc_func.sdc``, ``kulan_ddrc_shift.sdc``
+constraints, each mode and corner ``kulan_ddrc_func_slow.sdc``, ``_func_typ``,
+                                  ``_func_fast``, and the same for ``shift``
 ================================= =============================================
 
 The views are described, and their read-back reported, in "Integration
-notes", Hand-off views.
+notes", Hand-off views and Timing models.
 
 Make targets
 ------------
@@ -66,17 +110,18 @@ target                              builds
 Sign-off
 --------
 
-Run 12 passed 29 checks: lock, design, size, structure, coverage, grid,
+Run 16 passed 28 checks: design, size, structure, coverage, grid,
 crossings, bench, placement, macros, equivalence, parasitics, antennas,
 corners, electrical, slack, routing, power, exceptions, clocks, constraints,
 SDC, IR drop, gate-level simulation, RTL, LVS, mutants, DRC and goals. The
-checks frozen, rebuilt, levels and faults had nothing to judge, and record
-wrote its figures to ``runs/signoff.csv``. The project's own checks on the
-same database passed: the clock report, the lane report at three corners,
-the scan flush of all 14 chains at 25 MHz and the reset check, each also
-failing on its fault case. ``signoff run --release`` on the same build,
-run afterwards, passed 30 checks, its record equal to ``runs/signoff.csv``.
-The figures are in the README and in the run 12 record.
+checks frozen, rebuilt, levels and faults had nothing to judge, lock had
+nothing to compare in the clone, and record wrote its figures to
+``runs/signoff.csv``. The project's own checks on the same database passed:
+the clock report, the lane report at three corners, the scan flush of all 14
+chains at 25 MHz and the reset check, each also failing on its fault case.
+``signoff run --release`` on the same build, run afterwards in the project,
+passed 30 checks, lock among them, its record equal to ``runs/signoff.csv``.
+The figures are in the README and in the run 16 record.
 
 Open items
 ----------
@@ -84,12 +129,24 @@ Open items
 Nothing that sign-off judges is open. These remain outside it:
 
 ============================== ==============================================
-item                           state (run 12 and its views)
+item                           state (run 16 and its views)
 ============================== ==============================================
+write lanes against release    within every limit, but the worst hold window
+1.1                            is 0.049 ns against 0.074 ns, the launch
+                               spread up to 0.239 ns against 0.211 ns, the
+                               strobe tree skew up to 0.042 ns against 0.030
+                               ns and the read capture setup 1.478 ns
+                               against 1.481 ns at the slow corner; the
+                               lanes' routing moved, and the cause was not
+                               traced
 write lanes at the chip        the models cannot credit the clock path that
                                a lane's data and strobe share, so the chip
                                takes the windows from the lane table and
                                keeps its pin-to-pad paths within them
+clock gates in test            the edge of ``scan_enable`` against the gates'
+                               latches is a tester rule, not timed (R4-2);
+                               the reset check does not see the latches'
+                               state (R4-1); no capture mode is checked
 timing models                  hold for sign-off's input drivers
                                (``sg13g2_buf_4``) and clock slews only
 DRC                            the kit's extra rules and density not run;

@@ -171,3 +171,13 @@ is the core. Overflow and DRC are blank where the stage was not reached.
      -
      - 2.95
      - 38,340 synthesized
+   * - :doc:`run16_gating_signoff`
+     - clock gating, commit ``0aecf10``
+     - SIGNOFF PASS at 48.04 mW
+     - +0.122
+     - 0
+     - 0.049
+     - 0
+     - 0
+     - 2.95
+     - 49,916 routed

@@ -10,76 +10,73 @@ on a fifth lane, and each lane captures its read data on a gated strobe. The
 block is one flat level, `kulan_ddrc`, with eight `RM_IHPSG13_2P_256x32_c2_bm_bist`
 SRAMs.
 
-![Placement of kulan_ddrc, run 12: the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine, its taps and the five lane clock roots](runs/placement.png)
+![Placement of kulan_ddrc, run 16: the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine and its taps, the clock gates as white dots, and the five lane clock roots](runs/placement.png)
 
-**Release 1.2, signed off.** Release 1.2 is release 1.1's layout with new
-timing models, which are never more than 10 ps more optimistic than sign-off
-at any port (run 13). The layout is run 12's: one `make signoff` from a clean
-checkout gives **SIGNOFF PASS**: 29 checks pass in `func` and `shift` at
-the slow, typical and fast corners, and none is pending. Setup is met with
-+0.190 ns inside the block and +0.097 ns at the write lanes'
-pins, hold with +0.073 ns, and no slew, capacitance or fanout limit is
-exceeded. The clock and lane reports, the scan flush of all 14 chains and
-the reset check pass on the same database, and `signoff run --release`
-on that build passes too. The release note (`doc/release.rst`) lists the
-hand-off views, what the chip adds to the models, and what is left open.
+**Release 2.0, signed off.** Release 2.0 gates the clock of 4,790 of the
+7,180 `clk_core` flops through 101 clock gates, which takes the power on the
+workload run from 93.25 mW to **48.04 mW** (clock network 27.91 mW, flops
+14.24, logic 1.98, SRAMs 3.90). Run 16, one `make signoff` from a clean
+checkout of commit `0aecf10`, gives **SIGNOFF PASS**: every check passes in
+`func` and `shift` at the slow, typical and fast corners, and none is
+pending. Setup is met with +0.205 ns inside the block and +0.122 ns at the
+write lanes' pins, hold with +0.049 ns, and no slew, capacitance or fanout
+limit is exceeded. The clock and lane reports, the scan flush of all 14
+chains and the reset check pass on the same database. The write lanes' hold
+window, spread and strobe tree skew came out somewhat worse than in release
+1.1, within every limit (see Open). The release note (`doc/release.rst`)
+gives the power and the cells per unit against release 1.1, the hand-off
+views and what the chip adds to the timing models.
 
-**Release 2.0, in progress, not signed off.** From commit `0aecf10` the RTL
-gates the clock of 4,790 `clk_core` flops (67%) through 101 clock gates, to
-bring the power down from 93.25 mW; the specification's section Clock gating
-gives the groups and the reasons. The checkout therefore builds the gated
-design, not release 1.2's layout, which is rebuilt from commit `6dc53ef` (its
-views from `6c2c81f`). At the clock tree stage the gated tree meets its
-targets (insertion 2.543 ns, skew 0.188 ns at the slow corner) and the power
-is estimated at about 48 mW (run 15). Its sign-off is run 16, below under
-"What is closed and what is open".
+Release 1.2, the ungated layout of run 12 with the timing models of run 13,
+is rebuilt from commit `6dc53ef`, and its views from commit `6c2c81f`.
 
 ## Targets
 
-Every figure below comes from run 12 (`runs/run12_signoff_pass.rst`): one
-`make signoff` from a clean checkout of commit `6dc53ef`, which built the
+Every figure below comes from run 16 (`runs/run16_gating_signoff.rst`): one
+`make signoff` from a clean checkout of commit `0aecf10`, which built the
 layout from the sources, judged it with `signoff run` in `func` and
 `shift` at the slow, typical and fast corners, and ran the project's reports
-on the final database. The views of release 1.2, their check, the lane table
+on the final database. The views, their check, the lane table, the pictures
 and the integration figures were made from that build afterwards, without
-rebuilding it, by the scripts of commit `6c2c81f` (run 13).
+rebuilding it, by the scripts of commit `13698c4`. Figures of release 1.1
+(run 12) are given where the release changed them.
 
-| target | limit | measured | source |
+| target | limit | measured (run 16) | source |
 |---|---|---|---|
-| setup, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | met: +0.190 ns inside the block (`u_line/word_index` to a read-line SRAM address), +0.097 ns at the write lane pins; +0.139 ns typical, +0.156 ns fast | signoff |
-| hold, every corner and mode, ports included | met | +0.073 ns (`shift`, fast, `dq_in[35]`); `func` +0.074 ns (slow, `dm_out[3]` against its strobe) | signoff |
-| write lanes against the 0.4 ns window at the pins | met | setup +0.097, hold +0.074 ns slow; +0.139, +0.180 typical; +0.156 setup fast | signoff |
-| write lane spread, every corner | at most 0.8 ns | 0.145 to 0.211 ns slow, 0.093 to 0.129 ns typical, 0.066 to 0.086 ns fast (run 8: up to 0.690 slow) | lane report |
-| read capture (DQ valid 2.2 ns each side) | met at every corner | setup slack at least 1.481 ns, hold at least 1.778 ns | lane report |
+| power, typical corner, workload run | at most 60 mW | 48.04 mW: clock network 27.91, flops 14.24, logic 1.98, SRAMs 3.90 (release 1.1: 93.25 mW, of which 49.02, 38.35, 1.99, 3.90) | signoff |
+| setup, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | met: +0.205 ns inside the block, +0.122 ns at the write lane pins (`dq_oe[3]`); +0.148 ns typical, +0.157 ns fast | signoff |
+| hold, every corner and mode, ports included | met | +0.049 ns (`func`, slow, `dq_out[23]` against its strobe); `shift` +0.059 ns (fast, `dq_in[29]`) | signoff |
+| write lanes against the 0.4 ns window at the pins | met | setup +0.122, hold +0.049 ns slow (release 1.1: +0.097, +0.074); +0.148, +0.172 typical; +0.157, +0.233 fast | signoff, lane report |
+| write lane spread, every corner | at most 0.8 ns | 0.152 to 0.239 ns slow (release 1.1: up to 0.211), 0.097 to 0.138 ns typical, 0.069 to 0.087 ns fast | lane report |
+| read capture (DQ valid 2.2 ns each side) | met at every corner | setup slack at least 1.478 ns (release 1.1: 1.481), hold at least 1.779 ns | lane report |
 | burst interval, all ranks loaded, each mix | at most 20 core cycles | 20 (reads, writes, mixed) | bench |
-| read return, port ready | at most 11 core cycles | 7 (bypass), 10 through the read-line SRAM (bench on commit `f6af5a8`) | bench |
-| clk_core insertion delay | at most 2.7 ns | 1.936 ns slow, 0.864 ns fast | clock report |
-| clk_core skew | at most 0.6 ns | 0.336 ns slow, 0.114 ns fast | clock report |
-| port registers against the mean clock arrival | 300 ps | 0.168 ns slow (clk_core) | signoff clocks |
-| dqs_in tree skew | at most 0.5 ns | at most 0.030 ns | clock report |
+| read return, port ready | at most 11 core cycles | 7 (bypass), 10 through the read-line SRAM | bench |
+| clk_core insertion delay, every flop and SRAM pin, behind the gates too | at most 2.7 ns | 2.442 ns slow, 1.105 ns fast (release 1.1: 1.936, 0.864) | clock report |
+| clk_core skew, the same sinks | at most 0.6 ns | 0.333 ns slow, 0.127 ns fast | clock report |
+| port registers against the mean clock arrival | 300 ps | 0.163 ns slow (clk_core) | signoff clocks |
+| dqs_in tree skew | at most 0.5 ns | at most 0.042 ns (release 1.1: 0.030) | clock report |
 | command, address, CS, CKE | valid 10 ns each side of ck_out | met at every corner | signoff |
-| requestor ports | 3.3 ns in and out | met; worst input 1.668 ns of setup slack at typical | signoff |
+| requestor ports | 3.3 ns in and out | met; worst input 0.218 ns of setup slack at slow | signoff |
 | register port | 20 ns in and out | met | signoff |
 | outline | die at most 3,022,100 um2 | 2120.64 x 1425.06 um (3,022,039 um2), frozen | signoff goals |
-| utilization | 53% at the start | 52.9% at the floorplan, 58.1% routed | floorplan log, signoff |
-| static IR drop | 3% per rail | 0.099% (1.19 mV), supplies on the TopMetal1 pins | signoff |
-| slew, capacitance, fanout | Liberty limits | met: worst slew 0.505 ns at an SRAM `B_MEN` (limit 0.595), capacitance 56.3 fF (limit 64), fanout 8 (limit 8) | signoff |
-| clock slew | 150 ps | 34.3 ps | signoff |
+| utilization | 53% at the start | 52.1% at the floorplan, 58.4% routed | floorplan log, signoff |
+| static IR drop | 3% per rail | 0.089% (1.07 mV), supplies on the TopMetal1 pins | signoff |
+| slew, capacitance, fanout | Liberty limits | met: worst slew 0.504 ns at an SRAM `A_DIN` (limit 0.595), capacitance 60.4 fF (limit 64), fanout 8 (limit 8) | signoff |
+| clock slew | 150 ps | 80.3 ps (release 1.1: 34.3; each gate drives the root of its tree) | signoff |
 | DRC, LVS, antennas, routing | clean | clean (the kit's extra rules and density not run) | signoff |
-| size | about 31,000 cells (estimate corrected in the specification) | 41,323 synthesized, 51,678 routed | signoff |
-| power (typical, workload run) | none | 93.25 mW | signoff |
-| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | signoff |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff |
-| timing models against sign-off, every port check with an arc, three corners | at most 10 ps optimistic | at most 9 ps optimistic over 5,382 port checks; release 1.1's models: 0.206 ns, 2,872 checks over 10 ps (run 13) | views check |
+| size | about 31,000 cells (estimate corrected in the specification) | 38,340 synthesized, 49,916 routed (release 1.1: 41,323 and 51,678) | signoff |
+| coverage | 90% of lines and branches | 100% of lines, 98.5% of branches | signoff |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | signoff |
+| timing models against sign-off, every port check with an arc, three corners | at most 10 ps optimistic | none above sign-off over 5,382 port checks (release 1.1's models: 0.206 ns, run 13) | views check |
 
-Lane windows and capture at each corner, from the lane report on run 12's
+Lane windows and capture at each corner, from the lane report on run 16's
 final database (the full table is in the integration notes):
 
 | corner | launch spread (ns) | window setup slack (ns) | window hold slack (ns) | capture setup slack (ns) | capture hold slack (ns) |
 |---|---|---|---|---|---|
-| slow | 0.145 to 0.211 | 0.097 | 0.074 | 1.481 | 1.778 |
-| typical | 0.093 to 0.129 | 0.139 | 0.180 | 1.713 | 1.907 |
-| fast | 0.066 to 0.086 | 0.156 | 0.237 | 1.833 | 1.981 |
+| slow | 0.152 to 0.239 | 0.122 | 0.049 | 1.478 | 1.779 |
+| typical | 0.097 to 0.138 | 0.148 | 0.172 | 1.712 | 1.905 |
+| fast | 0.069 to 0.087 | 0.157 | 0.233 | 1.835 | 1.978 |
 
 Each figure is the worst over the five lanes; the launch spread has the
 designed quarter-cycle offset of DQS removed.
@@ -87,20 +84,23 @@ designed quarter-cycle offset of DQS removed.
 ## What is closed and what is open
 
 Closed:
-- Specification (with the corrected cell estimate and the cells and area per
-  unit), interface description, review table, model description, integration
-  notes and release note, all in `doc/`.
-- Full RTL with `LOOKAHEAD` 1. **RTL freeze at commit `856115d`**; since then
-  only the stop at elaboration for `LOOKAHEAD` above 1 (R3-6), which leaves
-  the synthesized netlist unchanged (run 10's is identical to run 8's apart
-  from source attributes).
+- Specification (with the corrected cell estimate, the cells and area per
+  unit and the clock gating section), interface description, review table,
+  model description, integration notes and release note, all in `doc/`.
+- Full RTL with `LOOKAHEAD` 1. **RTL freeze at commit `856115d`**; since
+  then the stop at elaboration for `LOOKAHEAD` above 1 (R3-6), and the clock
+  gates of release 2.0 (commit `0aecf10`), because the power report of
+  release 1.1 put 87 of its 93 mW in the clock network and the flops. The
+  gating section had a review of its own before the RTL (rows R4 of the
+  review table).
 - Self-checking testbench of twelve runs with a DRAM model, a reference model
-  of per-core ordering and phase assertions. It checks every REFRESH against
-  the staggered schedule to the tCK, and covers a passed-over core on rank 3
-  and a register write abandoned by its reset. All runs pass, also from random
-  and all-ones start states and on the routed netlist (`signoff` gatesim).
-  Coverage 100% of lines and 98.8% of branches; mutants 29 of 30 and 18 of 20
-  in control (run 12, and CI).
+  of per-core ordering and phase assertions, locked since release 1.2. It
+  checks every REFRESH against the staggered schedule to the tCK, and covers
+  a passed-over core on rank 3 and a register write abandoned by its reset.
+  All runs pass on the gated RTL, also from random and all-ones start states
+  and on the routed netlist (`signoff` gatesim). Coverage 100% of lines and
+  98.5% of branches; mutants 30 of 30 and 19 of 20 in control (run 16, and
+  CI).
 - Murphi models (`make model`, outside CI): every run that the RTL's window
   of one needs passes, each weakened rule breaks its property, and the window
   of two with port stalls fails as required (R3-6).
@@ -108,66 +108,69 @@ Closed:
   ring and board in the integration notes, "Read strobes".
 - The flow from synthesis to GDS inside the frozen outline: designed
   floorplan and grid, scan replacement and 14 chains, requestor port paths
-  held in the north band, the placed `clk_core` spine, each write lane built
-  as one timing unit on its own clock root, detailed routing with no
-  violation, antenna repair, and an ECO of up to three rounds, each
+  held in the north band, the placed `clk_core` spine with the clock gates
+  on taps of their own and a balance step on the built trees, each write
+  lane built as one timing unit on its own clock root, detailed routing with
+  no violation, antenna repair, and an ECO of up to three rounds, each
   repairing on the extraction of the layout before it, scaled as sign-off
   reads it, and routing again only the nets that it changed. Each stage is
   saved and rerun only when the content of its inputs changes.
-- Run 12, one `make signoff` from a clean checkout: **SIGNOFF PASS**, 29
-  checks pass and none is pending. Setup, hold, slew, capacitance and
-  fanout are met at every corner in both modes, ports and write lanes
-  included. The clock and lane reports, the scan flush of all 14 chains and
-  the reset check pass on its database, and each fails on its fault case;
-  the whole `make signoff` target ended without error.
-- The misses of run 10 (setup -0.119 ns at 5 endpoints, 3 slew pins), each
-  at its cause: the ECO repaired once and routed its changes without
-  extracting them again (run 11 record).
-- Hand-off views of run 12 (`make views`) read back by `make views-check`,
-  which passes: the layout part, the netlist with its SPEF within 0.006 ns
-  of sign-off in both modes at every corner, and every port check of the
-  late and early models at most 9 ps above sign-off's figure, against the
-  10 ps that the check allows (run 13). The integration notes say what the
-  chip adds to the models and how it takes the write lanes from the lane
-  table. Lane table and the integration notes' clock, port, model and power
-  tables generated from run 12 and its views.
-- The build repeats: two clones at different paths give the same netlist,
-  placement and figures; their databases differ only in the stored paths of
-  the RTL files (run 14). DR-7: global route with no
-  overflow (`runs/congestion.png`) and the crossings per macro row in the
-  run 12 record.
+- Run 16, one `make signoff` from a clean checkout: **SIGNOFF PASS** and
+  none pending, at 48.04 mW. The clock and lane reports, the scan flush of
+  all 14 chains and the reset check pass on its database, and each fails on
+  its fault case; the whole `make signoff` target ended without error.
+  Afterwards `signoff run --release` on the same build, in the project,
+  passed 30 checks, lock among them, with its record equal to
+  `runs/signoff.csv`.
+- The gating was judged at the clock tree stage before routing (run 15):
+  the first tree missed insertion and skew (3.034 and 0.788 ns at slow), and
+  the balance step, gate taps of at most eight gates and an ungated
+  `lane_pair` brought them to 2.543 and 0.188 ns, with the power estimated
+  there at about 48 mW.
+- Hand-off views of run 16 (`make views`) read back by `make views-check`,
+  which passes: the layout part, the netlist with its SPEF and the flat
+  constraints of each corner equal to sign-off's worst slack in both modes,
+  and no port check of the late and early models above sign-off's figure.
+  The integration notes say what the chip adds to the models and how it
+  takes the write lanes from the lane table. Lane table and the integration
+  notes' clock, port, model and power tables generated from run 16 and its
+  views.
+- Release 1.2's timing models (run 13) and the repeat test of the build
+  (run 14: two clones at different paths give the same netlist, placement
+  and figures; their databases differ only in the stored paths of the RTL
+  files). DR-7: global route with no overflow (`runs/congestion.png`) and the
+  crossings per macro row (run 16).
 - Own checks, each seen to fail on its fault case: reset check, elaboration
   stop, floorplan and frozen outline, scan flush, clock and lane reports,
   view read-back (layout and timing models) and integration figures.
 
 Open (nothing is on the pending list):
-- Release 2.0, clock gating: the RTL, the flow's tree steps and the
-  specification are in from commit `0aecf10`, and the section had a review of
-  its own (`doc/design_review.rst`, rows R4). CI passes on it. The trees were
-  judged at the clock tree stage (run 15); the layout from this checkout has
-  not yet been signed off, so release 1.2 remains the released layout. Three
-  review cases have no run: the edge of `scan_enable` against the gates'
-  latches is left to a tester rule (R4-2), the reset check does not see the
-  latches' state (R4-1), and no cycle-by-cycle comparison of gated and ungated
-  RTL exists (R4-10).
-- The write lanes meet their window with 0.074 ns (hold) and 0.097 ns
+- The write lanes meet their window with 0.049 ns (hold) and 0.122 ns
   (setup) at the slow corner, the least margin in the block; the chip's
   routing from these pins to the pads must stay matched within each lane.
-  The models cannot credit the clock path that a lane's data and strobe
-  share, so they read these windows 0.145 to 0.174 ns lower, negative at the
-  slow corner, and the chip sets those arcs aside for the lane table.
-- The models hold for sign-off's input drivers (`sg13g2_buf_4`) and clock
-  slews; their check arcs are single values.
+  Against release 1.1 the worst hold window (0.049 against 0.074 ns), the
+  launch spread (up to 0.239 against 0.211 ns), the strobe tree skew (0.042
+  against 0.030 ns) and the read capture setup (1.478 against 1.481 ns) came
+  out worse, though the lane structure did not change; only the placement
+  and routing around the lanes moved, and the cause was not traced.
+- Three review cases of the gating have no run: the edge of `scan_enable`
+  against the gates' latches is left to a tester rule (R4-2), the reset check
+  does not see the latches' state (R4-1), and no cycle-by-cycle comparison of
+  gated and ungated RTL exists (R4-10). No capture cycle is checked.
+- The models cannot credit the clock path that a lane's data and strobe
+  share, so they read these windows 0.193 to 0.219 ns lower, negative at the
+  slow corner, and the chip sets those arcs aside for the lane table. The
+  models hold for sign-off's input drivers (`sg13g2_buf_4`) and clock slews;
+  their check arcs are single values.
 - The database checksums still differ between clones at different paths
-  (stored RTL paths, run 14); the fix changes the databases and waits for the
-  next layout.
+  (stored RTL paths, run 14); the fix, which changes the databases, was not
+  taken into release 2.0.
 - `make model` runs with a time-out of 300 s per run, and two runs took up to
   295 s on a loaded machine.
-- Mutants that survive, none of which a test through the ports can tell from
-  the design: `register_port.v:134` (the captured data equals the held value
-  in every cycle that uses it), `read_control.v:138` (the unreset beat pair is
-  reloaded on every edge and never read while invalid) and `line_store.v:365`
-  (a 2-bit credit that four missed decrements wrap back to its value).
+- The mutant that survives, which no test through the ports can tell from
+  the design: `line_store.v:401` (a 2-bit credit that four missed decrements
+  wrap back to its value; at line 365 in release 1.1, where
+  `register_port.v:134` and `read_control.v:138` also survived).
 - Not run: the kit's extra DRC rules (left out over 10,000 cells) and DRC
   density; the SRAMs are black boxes in DRC and LVS; the views have not been
   used at a chip top.
@@ -201,7 +204,7 @@ SG13G2 platform, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and, for
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow, each stage rerun when the content of its inputs changes |
 | `make eco` | up to three repair rounds on the routed database, each on the extraction of the round before, scaled as sign-off reads it, routing again only the nets that it changed; then the final report and GDS of the eco variant |
 | `make signoff` | everything from a clean checkout to the ECO's GDS, then `signoff run --record`, the clock and lane reports, the scan flush, the reset check and their fault cases |
-| `make views` | GDS, LEF, netlist, SPEF, late and early Liberty per corner and per-mode SDC of the built layout in `build/views/`, without running the flow |
+| `make views` | GDS, LEF, netlist, SPEF, late and early Liberty per corner and SDC per mode and corner of the built layout in `build/views/`, without running the flow |
 | `make views-check`, `views-check-fault`, `views-check-model-fault` | reads the views back against the sign-off run of the same layout; the fault cases move one LEF pin, and shorten one input's setup arcs by 50 ps |
 | `make lane-table` | `doc/lane_table.rst` from the lane report at three corners (`TABLE_RUN` names the run) |
 | `make integration-figures` | the clock, port, model and power tables of the integration notes from the sign-off run, the views and their check (`FIGURE_RUN` names the run) |
