@@ -86,7 +86,12 @@ hold slack 0.049 to 0.128 ns (run 12: 0.074 to 0.136), the launch spread 0.152
 to 0.239 ns (run 12: 0.145 to 0.211) and the capture setup slack at least
 1.478 ns (run 12: 1.481). So the lane hold window, the spread, the strobe
 tree skew and the read capture setup are somewhat worse than in release 1.1,
-though within every limit; the cause in the lane's routing was not traced.
+though within every limit. For lane 2's hold the sign-off paths show the
+cause: the net from the lane's DQS register to its output stage carries
+16.3 fF against 7.5 fF in run 12, so that register's clock-to-output is
+0.388 ns against 0.338 ns and the strobe leaves about 50 ps later against
+its data. The lane's placement step fixes the output stages but not that
+register's distance to them. The other lane figures were not traced.
 The clock slew rose because each gate, of the kit's single drive strength,
 drives the root of its tree.
 
