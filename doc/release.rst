@@ -137,9 +137,9 @@ write lanes against release    within every limit, but the worst hold window
                                strobe tree skew up to 0.042 ns against 0.030
                                ns and the read capture setup 1.478 ns
                                against 1.481 ns at the slow corner; in lane
-                               2 the DQS register sits farther from its
-                               output stage, which delays the strobe by
-                               about 50 ps, and the rest was not traced
+                               2 a longer net from the DQS register to its
+                               output stage delays the strobe by about
+                               50 ps, and the rest was not traced
 write lanes at the chip        the models cannot credit the clock path that
                                a lane's data and strobe share, so the chip
                                takes the windows from the lane table and

@@ -90,8 +90,9 @@ though within every limit. For lane 2's hold the sign-off paths show the
 cause: the net from the lane's DQS register to its output stage carries
 16.3 fF against 7.5 fF in run 12, so that register's clock-to-output is
 0.388 ns against 0.338 ns and the strobe leaves about 50 ps later against
-its data. The lane's placement step fixes the output stages but not that
-register's distance to them. The other lane figures were not traced.
+its data. The lane's placement step puts the register and its stages beside
+the pin in both runs; why the net came out longer was not traced, nor were
+the other lane figures.
 The clock slew rose because each gate, of the kit's single drive strength,
 drives the root of its tree.
 

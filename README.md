@@ -151,10 +151,10 @@ Open (nothing is on the pending list):
   Against release 1.1 the worst hold window (0.049 against 0.074 ns), the
   launch spread (up to 0.239 against 0.211 ns), the strobe tree skew (0.042
   against 0.030 ns) and the read capture setup (1.478 against 1.481 ns) came
-  out worse, though the lane structure did not change. In lane 2 the DQS
-  register sits farther from its output stage (16.3 fF on its output net
-  against 7.5 fF), which delays the strobe by about 50 ps against its data;
-  the other figures were not traced (run 16 record).
+  out worse, though the lane structure did not change. In lane 2 the net
+  from the DQS register to its output stage carries 16.3 fF against 7.5 fF,
+  which delays the strobe by about 50 ps against its data; why, and the
+  other figures, were not traced (run 16 record).
 - Three review cases of the gating have no run: the edge of `scan_enable`
   against the gates' latches is left to a tester rule (R4-2), the reset check
   does not see the latches' state (R4-1), and no cycle-by-cycle comparison of
