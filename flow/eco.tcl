@@ -129,6 +129,39 @@ foreach {net inst} $isolate {
 }
 utl::info FLW 962 "ECO: $upsized drive-1 gates on long nets made drive 2, $count without a twin buffered"
 
+# A macro's output pin cannot be resized, and repair_design buffered no net
+# of one on extracted parasitics: in run 17 two SRAM B_DOUT nets stayed at
+# 67.6 and 66.5 fF (limit 64 fF) through rounds 2 and 3. Each macro output
+# over its capacitance limit at either corner gets a buf_4 beside the pin,
+# which then drives the wire.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set capacitance_report [sta::redirect_string_end]
+set macro_nets [dict create]
+foreach line [split $capacitance_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    dict set macro_nets [[$iterm getNet] getName] $iterm
+}
+set macro_count 0
+dict for {name iterm} $macro_nets {
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name ${stem}_macro_drive_$macro_count -net_name ${stem}_macro_drive_net_$macro_count
+    incr macro_count
+}
+utl::info FLW 970 "ECO: $macro_count macro outputs over their capacitance limit buffered"
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
