@@ -162,6 +162,72 @@ dict for {name iterm} $macro_nets {
 }
 utl::info FLW 970 "ECO: $macro_count macro outputs over their capacitance limit buffered"
 
+# Strobe trees: the tool's tree puts each falling-edge capture flop behind a
+# clone of one inverter, and in the crowded strip along the south edge some
+# clones sit 30 to 50 um from their flops, whose clock then arrives last (run
+# 17: lane 2's strobe skew 0.041 ns at the slow corner, release 1.1 0.030).
+# The clone in front of the latest falling-edge sink becomes inv_2, one at a
+# time, up to 16 in a tree while the latest sink is a falling-edge one; the
+# swaps stay only if the tree's skew fell. Latency is counted as the clock
+# report counts it: the flop's clock arrival less that of the triggering edge
+# at the port. On run 17's routed layout, with sign-off's parasitics, this
+# made 49 swaps and took lanes 2, 3 and 4 from 0.046, 0.037 and 0.019 ns to
+# 0.027, 0.023 and 0.014 ns in this timing.
+proc eco_strobe_latencies {clock} {
+    set port [lindex [get_property [lindex [get_clocks $clock] 0] sources] 0]
+    set sinks {}
+    foreach edge {rise fall} {
+        set start [get_property $port arrival_max_$edge]
+        foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+            lappend sinks [list [expr {[get_property $pin arrival_max_rise] - $start}] $pin $edge]
+        }
+    }
+    return [lsort -real -index 0 $sinks]
+}
+
+proc eco_skew {sinks} {
+    expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}
+}
+
+set strobe_swaps 0
+foreach clock [get_clocks dqs_in_*] {
+    set name [get_name $clock]
+    set sinks [eco_strobe_latencies $name]
+    set first [eco_skew $sinks]
+    set swapped {}
+    for {set swap 0} {$swap < 16} {incr swap} {
+        lassign [lindex $sinks end] latency pin edge
+        if {$edge ne "fall"} {
+            break
+        }
+        set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set inverter NULL
+        foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inverter [$iterm getInst]
+            }
+        }
+        if {$inverter eq "NULL" || [[$inverter getMaster] getName] ne "sg13g2_inv_1"} {
+            break
+        }
+        set cell [get_cells [$inverter getName]]
+        replace_cell $cell [lindex [get_lib_cells */sg13g2_inv_2] 0]
+        lappend swapped $cell
+        set sinks [eco_strobe_latencies $name]
+    }
+    # Kept only if the tree's skew fell
+    if {[eco_skew $sinks] > $first - 0.001} {
+        foreach cell $swapped {
+            replace_cell $cell [lindex [get_lib_cells */sg13g2_inv_1] 0]
+        }
+        set swapped {}
+        set sinks [eco_strobe_latencies $name]
+    }
+    incr strobe_swaps [llength $swapped]
+    utl::info FLW 971 [format "ECO: %s skew %.3f ns, %.3f ns after %d swaps" $name $first [eco_skew $sinks] [llength $swapped]]
+}
+utl::info FLW 972 "ECO: $strobe_swaps strobe tree inverters made inv_2"
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
