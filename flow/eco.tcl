@@ -166,9 +166,13 @@ utl::info FLW 970 "ECO: $macro_count macro outputs over their capacitance limit 
 # clone of one inverter, and in the crowded strip along the south edge some
 # clones sit 30 to 50 um from their flops, whose clock then arrives last (run
 # 17: lane 2's strobe skew 0.041 ns at the slow corner, release 1.1 0.030).
-# The clone in front of the latest falling-edge sink becomes inv_2, one at a
-# time, up to 16 in a tree while the latest sink is a falling-edge one; the
-# swaps stay only if the tree's skew fell. Latency is counted as the clock
+# The clone in front of the latest falling-edge sink becomes one size
+# stronger (inv_2, then inv_4), one at a time, up to 16 swaps in a tree while
+# the latest sink is a falling-edge one; the swaps stay only if the tree's
+# skew fell. A later round starts from the sizes that an earlier one left:
+# on run 17's layout the second round found lane 2's latest sink behind a
+# clone that the first had already made inv_2, and stopped there (0.031 ns
+# in the clock report, release 1.1 0.030). Latency is counted as the clock
 # report counts it: the flop's clock arrival less that of the triggering edge
 # at the port. On run 17's routed layout, with sign-off's parasitics, this
 # made 49 swaps and took lanes 2, 3 and 4 from 0.046, 0.037 and 0.019 ns to
@@ -189,6 +193,7 @@ proc eco_skew {sinks} {
     expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}
 }
 
+set ::eco_inverter_steps {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4}
 set strobe_swaps 0
 foreach clock [get_clocks dqs_in_*] {
     set name [get_name $clock]
@@ -207,18 +212,19 @@ foreach clock [get_clocks dqs_in_*] {
                 set inverter [$iterm getInst]
             }
         }
-        if {$inverter eq "NULL" || [[$inverter getMaster] getName] ne "sg13g2_inv_1"} {
+        if {$inverter eq "NULL" || ![dict exists $::eco_inverter_steps [[$inverter getMaster] getName]]} {
             break
         }
         set cell [get_cells [$inverter getName]]
-        replace_cell $cell [lindex [get_lib_cells */sg13g2_inv_2] 0]
-        lappend swapped $cell
+        lappend swapped [list $cell [[$inverter getMaster] getName]]
+        replace_cell $cell [lindex [get_lib_cells */[dict get $::eco_inverter_steps [[$inverter getMaster] getName]]] 0]
         set sinks [eco_strobe_latencies $name]
     }
     # Kept only if the tree's skew fell
     if {[eco_skew $sinks] > $first - 0.001} {
-        foreach cell $swapped {
-            replace_cell $cell [lindex [get_lib_cells */sg13g2_inv_1] 0]
+        foreach entry [lreverse $swapped] {
+            lassign $entry cell master
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
         }
         set swapped {}
         set sinks [eco_strobe_latencies $name]
@@ -226,7 +232,7 @@ foreach clock [get_clocks dqs_in_*] {
     incr strobe_swaps [llength $swapped]
     utl::info FLW 971 [format "ECO: %s skew %.3f ns, %.3f ns after %d swaps" $name $first [eco_skew $sinks] [llength $swapped]]
 }
-utl::info FLW 972 "ECO: $strobe_swaps strobe tree inverters made inv_2"
+utl::info FLW 972 "ECO: $strobe_swaps strobe tree inverters made one size stronger"
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
