@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 reading alone, and a second reading of the plan followed. The clock gating
 section was read in the same way before its RTL was written, with concrete
-cases worked through it (rows R4). Each finding below
+cases worked through it (rows R4). Rows R5 come from the layout runs of
+release 2.0 (runs 16 to 18). Each finding below
 has a failing case worked through the plan, the fix that the specification
 now carries, and the test or run that covers it. Bench runs are named by
 their plusargs.
@@ -342,3 +343,48 @@ their plusargs.
        stage, with each gate's open share from an RTL run of the workload,
        is about 48 mW.
      - estimate on the trial tree (run 15); sign-off's power (run 16)
+   * - R5-1
+     - The cells of each write lane's output cones were set at their pins on
+       top of the placer's cells and left to legalization, which moved them
+       as it met them. In run 16 lane 2's strobe stage landed 30 um from its
+       pin and an enable's port driver 11 rows up; the strobe left about
+       0.14 ns late against its data, and the lane's hold window fell to
+       0.049 ns at the slow corner (release 1.1: 0.074).
+     - medium
+     - Each cone cell gets the free sites nearest its pin before the other
+       cells are legalized, row by row from the port drivers up, the flops
+       of the enables and the strobe first, each isolation buffer beside the
+       cell that it loads; then it is fixed. The enables' AND is ``and2_1``.
+     - lane report and sign-off, runs 17 to 19
+   * - R5-2
+     - The plan said that each lane's strobe tree stays local to its pins. In
+       runs 12 to 17 the capture groups of lanes 0 and 1 lie 0.4 to 0.6 mm
+       east of their pins, and that of lane 4 about 0.15 mm west.
+     - low
+     - The specification says where they are. Their DQ and strobe wires are
+       both longer; the capture slack is read at every corner.
+     - lane report capture slack, every run
+   * - R5-3
+     - The tree step clones the inverter in front of the falling-edge capture
+       flops once for each flop, and in the strip along the south edge (76%
+       full around lane 2) the clones land up to about 50 um from their flops.
+       Those flops are the latest of their tree: lane 2's strobe skew was
+       0.041 ns at the slow corner in run 17 (release 1.1: 0.030). Moving the
+       clones to the free sites nearest their flops, before or after
+       legalization, did not lower the skew at global route.
+     - low
+     - In the ECO, the clone in front of the latest falling-edge sink becomes
+       one size stronger (``inv_2``, then ``inv_4``), up to 16 swaps a tree,
+       kept only if the tree's skew falls.
+     - clock report, runs 18 and 19: 0.023 ns at the slow corner in run 19;
+       at the fast corner lane 3's 0.023 ns stays 1 ps above release 1.1's
+       worst, since the step weighs the slow corner only
+   * - R5-4
+     - A macro output cannot be resized, and the ECO's ``repair_design``
+       buffered no SRAM output net on extracted parasitics: in run 17 two
+       ``B_DOUT`` nets stayed at 67.6 and 66.5 fF (limit 64) through the last
+       two rounds, and sign-off failed on them.
+     - high
+     - The ECO puts a ``sg13g2_buf_4`` beside each macro output pin that is
+       over its capacitance limit, which then drives the wire.
+     - sign-off's capacitance items, runs 18 and 19

@@ -619,8 +619,22 @@ On run 8's placement, with placement parasitics, the built tree has 2.015 ns
 of insertion and 0.171 ns of skew at the slow corner (1.063 and 0.228 ns
 fast), against 3.051 and 0.525 ns for the stock tree on run 7's placement. The
 stock tree reached the south-west lane flops through 19 buffer stages by way
-of the die's centre. Each lane's strobe tree (read gate, inverter, capture
-flops) stays local to its pins and is the tool's own.
+of the die's centre. Each lane's strobe tree (read gate, the inverters in
+front of the falling-edge capture flops, capture flops) is the tool's own.
+The global placer puts the capture groups in the strip along the south edge
+below the lowest SRAM row: those of lanes 2 and 3 over their own pins, that
+of lane 4 about 0.15 mm west of them, and those of lanes 0 and 1 0.4 to
+0.6 mm east of them (runs 12 to 17), so that their DQ and strobe wires from
+the pins are that much longer. The tree step clones the inverter once for
+each falling-edge flop, and in that strip the clones land up to about
+50 um from their flops (runs 16 and 17); the flops behind the farthest
+clones are the latest of their tree. At the clock tree stage of run 17's
+trial the strip around lane 2 was 76% full, and moving each clone to the
+free sites nearest its flop, before or after legalization, did not lower the
+skew at global route. The ECO instead makes the clone in front of the latest
+falling-edge sink one size stronger (``inv_2``, then ``inv_4``), one at a
+time and up to 16 swaps a tree, and keeps the swaps only if the tree's skew
+fell.
 
 Lane windows
 ~~~~~~~~~~~~
@@ -641,10 +655,21 @@ tap, and the tool builds no tree below it. Every output leaves through one
 stage and an ``sg13g2_buf_4``: a buffer behind each DQ flop, the mask's
 inverter, and an AND gate for each enable. The strobe path has one buffer
 more, which puts the data ahead of the strobe, near the middle of that
-asymmetric window. The lane's cells and nets are marked dont_touch, so the
-flow's repairs cannot split a lane with a hold cell or a resize. In run 16
-the worst lanes have 0.122 ns of setup and 0.049 ns of hold slack at the slow
-corner (run 12: 0.097 and 0.074 ns).
+asymmetric window. The enables' AND is the kit's ``and2_1``, whose
+slow-corner delay at the smallest load is 28 ps below that of ``and2_2``; in
+run 17's trial it raised the lanes' window setup at global route by 12 to
+23 ps. The
+lane's cells and nets are marked dont_touch, so the flow's repairs cannot
+split a lane with a hold cell or a resize. Each of these cells is given the
+free sites nearest its pin before the other cells are legalized, row by row
+from the port drivers up, the flops of the enables and the strobe ahead of
+the others, each isolation buffer beside the cell that it loads, and is then
+fixed. Set on top of the placer's cells and left to legalization, they had
+moved as legalization met them: in run 16 lane 2's strobe stage sat 30 um
+from its pin and an enable's port driver 11 rows up, which delayed that
+lane's strobe by about 0.14 ns against its data. In run 19 the worst lanes
+have 0.132 ns of setup and 0.101 ns of hold slack at the slow corner (run 12:
+0.097 and 0.074 ns; run 16: 0.122 and 0.049 ns).
 
 On the read side DQ is valid 2.2 ns before and after each strobe edge at the
 pins. With the uncertainty, the strobe's delay from its pin to the capture
@@ -750,10 +775,11 @@ Each group loses pad stages while its latest part stays at the target, or
 gains stages of the tap buffer if it is early, and each gate that is still
 early gets ``sg13g2_buf_2`` stages in front of its clock pin, in two rounds.
 The insertion and skew targets (2.7 ns and 0.6 ns) count every flop and SRAM
-clock pin, behind the gates too. On the routed layout of run 16 the
-insertion is 2.442 ns and the skew 0.333 ns at the slow corner (1.105 and
-0.127 ns fast), and sign-off reads 48.04 mW on the workload run, of which
-27.91 mW in the clock network and 14.24 mW in the flops.
+clock pin, behind the gates too. On the routed layout of run 19 the
+insertion is 2.454 ns and the skew 0.357 ns at the slow corner (1.116 and
+0.153 ns fast), and sign-off reads 47.91 mW on the workload run, of which
+27.78 mW in the clock network and 14.24 mW in the flops (run 16: 2.442 and
+0.333 ns, 48.04 mW).
 
 The kit's gate is on the platform's dont-use list, so the flow's repairs
 never size, clone or remove it; they only buffer around it, and the tree

@@ -3,14 +3,22 @@ Release 2.0
 
 Release 2.0 of kulan_ddrc gates the clock of 4,790 of the 7,180 ``clk_core``
 flops (67%) through 101 clock gates, which takes the power on the workload
-run from 93.25 mW to 48.04 mW. The layout is that of run 16, built by one
-``make signoff`` from a clean checkout of commit ``0aecf10`` and judged by
+run from 93.25 mW to 47.91 mW. The layout is that of run 19, built by one
+``make signoff`` from a clean checkout of commit ``c86467d`` and judged by
 the ``signoff`` command in ``func`` and ``shift`` at the slow, typical and fast
 corners, with the verdict SIGNOFF PASS and nothing on the pending list. The
 gated groups, the gate, its test enable and its place in the clock tree are
 given in the specification, section Clock gating, and the review of that
 section in "Design review", rows R4. The timing models are built as in
-release 1.2, and the views of release 2.0 come from commit ``13698c4``.
+release 1.2, and the views of release 2.0 come from the same commit.
+
+The first build of release 2.0, run 16 from commit ``0aecf10``, met every
+limit but its write lanes came out worse than release 1.1's, because
+legalization had moved lane 2's output cells away from their pins. Since
+then the lanes' cells are fixed beside their pins before legalization, and
+the ECO buffers macro outputs over their capacitance limit and sizes up the
+strobe trees' latest inverter clones (rows R5 of the review, runs 17 to 19).
+The RTL is that of run 16, and synthesis gave the same 38,340 cells.
 
 Power
 -----
@@ -19,13 +27,13 @@ Sign-off's power check, typical corner, on the bench's workload run:
 
 =============== =============== ===============
 group           release 1.1     release 2.0
-                (run 12, mW)    (run 16, mW)
+                (run 12, mW)    (run 19, mW)
 =============== =============== ===============
-clock network   49.02           27.91
+clock network   49.02           27.78
 flops           38.35           14.24
-logic           1.99            1.98
+logic           1.99            1.99
 SRAMs           3.90            3.90
-total           93.25           48.04
+total           93.25           47.91
 =============== =============== ===============
 
 The clock network still carries the spine, the taps and their pad stages at
@@ -38,7 +46,8 @@ Cells and area
 Where a gate loads its group exactly, the enable logic in front of the flops
 is gone. Standard cells of the synthesized netlist per unit (area in um2),
 from the unit tables of release 1.1 (run 10's netlist, the same as run 12's)
-and release 2.0 (run 16), with the flops behind a clock gate:
+and release 2.0 (run 16; run 19 synthesized the same RTL to the same 38,340
+cells), with the flops behind a clock gate:
 
 ================ ========= ========= ========= ========= ==================
 unit             cells 1.1 cells 2.0 area 1.1  area 2.0  flops behind a gate
@@ -60,7 +69,7 @@ total            41,323    38,340    677,642   654,318   5,180 of 7,649
 
 The lanes' 390 flops behind a gate are the strobe domains behind their read
 gates, as in release 1.1; ``clk_core`` has 4,790 of its 7,180 flops behind
-its 101 gates. After routing the block holds 49,916 cells (release 1.1:
+its 101 gates. After routing the block holds 50,000 cells (release 1.1:
 51,678).
 
 Hand-off views
@@ -110,7 +119,7 @@ target                              builds
 Sign-off
 --------
 
-Run 16 passed 28 checks: design, size, structure, coverage, grid,
+Run 19 passed 28 checks: design, size, structure, coverage, grid,
 crossings, bench, placement, macros, equivalence, parasitics, antennas,
 corners, electrical, slack, routing, power, exceptions, clocks, constraints,
 SDC, IR drop, gate-level simulation, RTL, LVS, mutants, DRC and goals. The
@@ -121,7 +130,7 @@ the clock report, the lane report at three corners, the scan flush of all 14
 chains at 25 MHz and the reset check, each also failing on its fault case.
 ``signoff run --release`` on the same build, run afterwards in the project,
 passed 30 checks, lock among them, its record equal to ``runs/signoff.csv``.
-The figures are in the README and in the run 16 record.
+The figures are in the README and in the run 19 record.
 
 Open items
 ----------
@@ -129,17 +138,13 @@ Open items
 Nothing that sign-off judges is open. These remain outside it:
 
 ============================== ==============================================
-item                           state (run 16 and its views)
+item                           state (run 19 and its views)
 ============================== ==============================================
-write lanes against release    within every limit, but the worst hold window
-1.1                            is 0.049 ns against 0.074 ns, the launch
-                               spread up to 0.239 ns against 0.211 ns, the
-                               strobe tree skew up to 0.042 ns against 0.030
-                               ns and the read capture setup 1.478 ns
-                               against 1.481 ns at the slow corner; in lane
-                               2 a longer net from the DQS register to its
-                               output stage delays the strobe by about
-                               50 ps, and the rest was not traced
+strobe trees against release   1 ps worse at the fast corner: lane 3's skew
+1.1                            is 0.023 ns against 0.022 ns (slow corner
+                               0.023 against 0.030 ns); every lane window,
+                               spread and capture figure is better than
+                               release 1.1's at all three corners
 write lanes at the chip        the models cannot credit the clock path that
                                a lane's data and strobe share, so the chip
                                takes the windows from the lane table and

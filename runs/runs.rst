@@ -181,3 +181,33 @@ is the core. Overflow and DRC are blank where the stage was not reached.
      - 0
      - 2.95
      - 49,916 routed
+   * - :doc:`run17_lane_placement`
+     - clock gating, commit ``ef18f76``
+     - SIGNOFF FAIL: two SRAM outputs over their capacitance limit
+     - +0.129
+     - 0
+     - 0.099
+     - 0
+     - 0
+     - 2.95
+     - 49,992 routed
+   * - :doc:`run18_macro_outputs`
+     - clock gating, commit ``0b87c35``
+     - SIGNOFF PASS; strobe skew 0.031 ns
+     - +0.132
+     - 0
+     - 0.097
+     - 0
+     - 0
+     - 2.95
+     - 50,000 routed
+   * - :doc:`run19_strobe_skew`
+     - clock gating, commit ``c86467d``
+     - SIGNOFF PASS at 47.91 mW, release 2.0
+     - +0.132
+     - 0
+     - 0.097
+     - 0
+     - 0
+     - 2.95
+     - 50,000 routed

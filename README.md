@@ -10,73 +10,77 @@ on a fifth lane, and each lane captures its read data on a gated strobe. The
 block is one flat level, `kulan_ddrc`, with eight `RM_IHPSG13_2P_256x32_c2_bm_bist`
 SRAMs.
 
-![Placement of kulan_ddrc, run 16: the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine and its taps, the clock gates as white dots, and the five lane clock roots](runs/placement.png)
+![Placement of kulan_ddrc, run 19: the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine and its taps, the clock gates as white dots, and the five lane clock roots](runs/placement.png)
 
 **Release 2.0, signed off.** Release 2.0 gates the clock of 4,790 of the
 7,180 `clk_core` flops through 101 clock gates, which takes the power on the
-workload run from 93.25 mW to **48.04 mW** (clock network 27.91 mW, flops
-14.24, logic 1.98, SRAMs 3.90). Run 16, one `make signoff` from a clean
-checkout of commit `0aecf10`, gives **SIGNOFF PASS**: every check passes in
+workload run from 93.25 mW to **47.91 mW** (clock network 27.78 mW, flops
+14.24, logic 1.99, SRAMs 3.90). Run 19, one `make signoff` from a clean
+checkout of commit `c86467d`, gives **SIGNOFF PASS**: every check passes in
 `func` and `shift` at the slow, typical and fast corners, and none is
-pending. Setup is met with +0.205 ns inside the block and +0.122 ns at the
-write lanes' pins, hold with +0.049 ns, and no slew, capacitance or fanout
+pending. Setup is met with +0.163 ns inside the block and +0.132 ns at the
+write lanes' pins, hold with +0.063 ns, and no slew, capacitance or fanout
 limit is exceeded. The clock and lane reports, the scan flush of all 14
-chains and the reset check pass on the same database. The write lanes' hold
-window, spread and strobe tree skew came out somewhat worse than in release
-1.1, within every limit (see Open). The release note (`doc/release.rst`)
-gives the power and the cells per unit against release 1.1, the hand-off
-views and what the chip adds to the timing models.
+chains and the reset check pass on the same database. The write lanes' cells
+are now fixed beside their pins before legalization, so that their windows,
+spread and read capture are better than release 1.1's at every corner; the
+strobe tree skew is better at the slow corner (0.023 against 0.030 ns) and
+1 ps worse at the fast corner (0.023 against 0.022 ns, see Open). The first
+build of release 2.0 (run 16, commit `0aecf10`) differs from this one in the
+lanes' placement and in the ECO. The release note (`doc/release.rst`) gives
+the power and the cells per unit against release 1.1, the hand-off views
+and what the chip adds to the timing models.
 
 Release 1.2, the ungated layout of run 12 with the timing models of run 13,
 is rebuilt from commit `6dc53ef`, and its views from commit `6c2c81f`.
 
 ## Targets
 
-Every figure below comes from run 16 (`runs/run16_gating_signoff.rst`): one
-`make signoff` from a clean checkout of commit `0aecf10`, which built the
+Every figure below comes from run 19 (`runs/run19_strobe_skew.rst`): one
+`make signoff` from a clean checkout of commit `c86467d`, which built the
 layout from the sources, judged it with `signoff run` in `func` and
 `shift` at the slow, typical and fast corners, and ran the project's reports
 on the final database. The views, their check, the lane table, the pictures
 and the integration figures were made from that build afterwards, without
-rebuilding it, by the scripts of commit `13698c4`. Figures of release 1.1
+rebuilding it, by the scripts of the same commit. Figures of release 1.1
 (run 12) are given where the release changed them.
 
-| target | limit | measured (run 16) | source |
+| target | limit | measured (run 19) | source |
 |---|---|---|---|
-| power, typical corner, workload run | at most 60 mW | 48.04 mW: clock network 27.91, flops 14.24, logic 1.98, SRAMs 3.90 (release 1.1: 93.25 mW, of which 49.02, 38.35, 1.99, 3.90) | signoff |
-| setup, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | met: +0.205 ns inside the block, +0.122 ns at the write lane pins (`dq_oe[3]`); +0.148 ns typical, +0.157 ns fast | signoff |
-| hold, every corner and mode, ports included | met | +0.049 ns (`func`, slow, `dq_out[23]` against its strobe); `shift` +0.059 ns (fast, `dq_in[29]`) | signoff |
-| write lanes against the 0.4 ns window at the pins | met | setup +0.122, hold +0.049 ns slow (release 1.1: +0.097, +0.074); +0.148, +0.172 typical; +0.157, +0.233 fast | signoff, lane report |
-| write lane spread, every corner | at most 0.8 ns | 0.152 to 0.239 ns slow (release 1.1: up to 0.211), 0.097 to 0.138 ns typical, 0.069 to 0.087 ns fast | lane report |
-| read capture (DQ valid 2.2 ns each side) | met at every corner | setup slack at least 1.478 ns (release 1.1: 1.481), hold at least 1.779 ns | lane report |
+| power, typical corner, workload run | at most 60 mW | 47.91 mW: clock network 27.78, flops 14.24, logic 1.99, SRAMs 3.90 (release 1.1: 93.25 mW, of which 49.02, 38.35, 1.99, 3.90) | signoff |
+| setup, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | met: +0.163 ns inside the block, +0.132 ns at the write lane pins (`dq_oe[2]`); +0.157 ns typical, +0.164 ns fast | signoff |
+| hold, every corner and mode, ports included | met | +0.097 ns (`func`, fast; +0.101 ns at slow, `dm_out[0]` against its strobe); `shift` +0.063 ns (fast, `dq_in[29]`) | signoff |
+| write lanes against the 0.4 ns window at the pins | met | setup +0.132, hold +0.101 ns slow (release 1.1: +0.097, +0.074); +0.157, +0.195 typical; +0.164, +0.245 fast | signoff, lane report |
+| write lane spread, every corner | at most 0.8 ns | 0.174 to 0.184 ns slow (release 1.1: up to 0.211), 0.109 to 0.114 ns typical, 0.074 to 0.078 ns fast | lane report |
+| read capture (DQ valid 2.2 ns each side) | met at every corner | setup slack at least 1.519 ns slow (release 1.1: 1.481), hold at least 1.783 ns (1.778) | lane report |
 | burst interval, all ranks loaded, each mix | at most 20 core cycles | 20 (reads, writes, mixed) | bench |
 | read return, port ready | at most 11 core cycles | 7 (bypass), 10 through the read-line SRAM | bench |
-| clk_core insertion delay, every flop and SRAM pin, behind the gates too | at most 2.7 ns | 2.442 ns slow, 1.105 ns fast (release 1.1: 1.936, 0.864) | clock report |
-| clk_core skew, the same sinks | at most 0.6 ns | 0.333 ns slow, 0.127 ns fast | clock report |
-| port registers against the mean clock arrival | 300 ps | 0.163 ns slow (clk_core) | signoff clocks |
-| dqs_in tree skew | at most 0.5 ns | at most 0.042 ns (release 1.1: 0.030) | clock report |
+| clk_core insertion delay, every flop and SRAM pin, behind the gates too | at most 2.7 ns | 2.454 ns slow, 1.116 ns fast (release 1.1: 1.936, 0.864) | clock report |
+| clk_core skew, the same sinks | at most 0.6 ns | 0.357 ns slow, 0.153 ns fast | clock report |
+| port registers against the mean clock arrival | 300 ps | 0.200 ns slow (clk_core) | signoff clocks |
+| dqs_in tree skew | at most 0.5 ns | at most 0.023 ns slow (release 1.1: 0.030), 0.023 ns fast (release 1.1: 0.022) | clock report |
 | command, address, CS, CKE | valid 10 ns each side of ck_out | met at every corner | signoff |
 | requestor ports | 3.3 ns in and out | met; worst input 0.218 ns of setup slack at slow | signoff |
 | register port | 20 ns in and out | met | signoff |
 | outline | die at most 3,022,100 um2 | 2120.64 x 1425.06 um (3,022,039 um2), frozen | signoff goals |
 | utilization | 53% at the start | 52.1% at the floorplan, 58.4% routed | floorplan log, signoff |
-| static IR drop | 3% per rail | 0.089% (1.07 mV), supplies on the TopMetal1 pins | signoff |
-| slew, capacitance, fanout | Liberty limits | met: worst slew 0.504 ns at an SRAM `A_DIN` (limit 0.595), capacitance 60.4 fF (limit 64), fanout 8 (limit 8) | signoff |
-| clock slew | 150 ps | 80.3 ps (release 1.1: 34.3; each gate drives the root of its tree) | signoff |
+| static IR drop | 3% per rail | 0.087% (1.04 mV), supplies on the TopMetal1 pins | signoff |
+| slew, capacitance, fanout | Liberty limits | met: worst slew 0.471 ns at an SRAM `A_DIN` (limit 0.595), capacitance 54.8 fF (limit 64), fanout 8 (limit 8) | signoff |
+| clock slew | 150 ps | 72.9 ps (release 1.1: 34.3; each gate drives the root of its tree) | signoff |
 | DRC, LVS, antennas, routing | clean | clean (the kit's extra rules and density not run) | signoff |
-| size | about 31,000 cells (estimate corrected in the specification) | 38,340 synthesized, 49,916 routed (release 1.1: 41,323 and 51,678) | signoff |
+| size | about 31,000 cells (estimate corrected in the specification) | 38,340 synthesized, 50,000 routed (release 1.1: 41,323 and 51,678) | signoff |
 | coverage | 90% of lines and branches | 100% of lines, 98.5% of branches | signoff |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | signoff |
 | timing models against sign-off, every port check with an arc, three corners | at most 10 ps optimistic | none above sign-off over 5,382 port checks (release 1.1's models: 0.206 ns, run 13) | views check |
 
-Lane windows and capture at each corner, from the lane report on run 16's
+Lane windows and capture at each corner, from the lane report on run 19's
 final database (the full table is in the integration notes):
 
 | corner | launch spread (ns) | window setup slack (ns) | window hold slack (ns) | capture setup slack (ns) | capture hold slack (ns) |
 |---|---|---|---|---|---|
-| slow | 0.152 to 0.239 | 0.122 | 0.049 | 1.478 | 1.779 |
-| typical | 0.097 to 0.138 | 0.148 | 0.172 | 1.712 | 1.905 |
-| fast | 0.069 to 0.087 | 0.157 | 0.233 | 1.835 | 1.978 |
+| slow | 0.174 to 0.184 | 0.132 | 0.101 | 1.519 | 1.783 |
+| typical | 0.109 to 0.114 | 0.157 | 0.195 | 1.732 | 1.913 |
+| fast | 0.074 to 0.078 | 0.164 | 0.245 | 1.845 | 1.986 |
 
 Each figure is the worst over the five lanes; the launch spread has the
 designed quarter-cycle offset of DQS removed.
@@ -99,7 +103,7 @@ Closed:
   a passed-over core on rank 3 and a register write abandoned by its reset.
   All runs pass on the gated RTL, also from random and all-ones start states
   and on the routed netlist (`signoff` gatesim). Coverage 100% of lines and
-  98.5% of branches; mutants 30 of 30 and 19 of 20 in control (run 16, and
+  98.5% of branches; mutants 30 of 30 and 19 of 20 in control (run 19, and
   CI).
 - Murphi models (`make model`, outside CI): every run that the RTL's window
   of one needs passes, each weakened rule breaks its property, and the window
@@ -110,57 +114,66 @@ Closed:
   floorplan and grid, scan replacement and 14 chains, requestor port paths
   held in the north band, the placed `clk_core` spine with the clock gates
   on taps of their own and a balance step on the built trees, each write
-  lane built as one timing unit on its own clock root, detailed routing with
-  no violation, antenna repair, and an ECO of up to three rounds, each
+  lane built as one timing unit on its own clock root with its cells fixed
+  on the free sites nearest its pins before legalization, detailed routing
+  with no violation, antenna repair, and an ECO of up to three rounds, each
   repairing on the extraction of the layout before it, scaled as sign-off
-  reads it, and routing again only the nets that it changed. Each stage is
+  reads it (macro outputs over their capacitance limit buffered at the pin,
+  the strobe trees' latest inverter clones sized up while the skew falls),
+  and routing again only the nets that it changed. Each stage is
   saved and rerun only when the content of its inputs changes.
-- Run 16, one `make signoff` from a clean checkout: **SIGNOFF PASS** and
-  none pending, at 48.04 mW. The clock and lane reports, the scan flush of
+- Run 19, one `make signoff` from a clean checkout: **SIGNOFF PASS** and
+  none pending, at 47.91 mW. The clock and lane reports, the scan flush of
   all 14 chains and the reset check pass on its database, and each fails on
   its fault case; the whole `make signoff` target ended without error.
   Afterwards `signoff run --release` on the same build, in the project,
   passed 30 checks, lock among them, with its record equal to
   `runs/signoff.csv`.
+- The write lanes against release 1.1 (rows R5 of the review table): run 16
+  had left lane 2's cells where legalization pushed them (hold window 0.049
+  ns, spread 0.239 ns at slow). With the cells fixed beside their pins (run
+  17) and the ECO's two new steps (runs 18 and 19), every lane window,
+  spread and read capture figure is better than release 1.1's at all three
+  corners, and the strobe tree skew at the slow corner (runs 17 to 19).
 - The gating was judged at the clock tree stage before routing (run 15):
   the first tree missed insertion and skew (3.034 and 0.788 ns at slow), and
   the balance step, gate taps of at most eight gates and an ungated
   `lane_pair` brought them to 2.543 and 0.188 ns, with the power estimated
   there at about 48 mW.
-- Hand-off views of run 16 (`make views`) read back by `make views-check`,
+- Hand-off views of run 19 (`make views`) read back by `make views-check`,
   which passes: the layout part, the netlist with its SPEF and the flat
   constraints of each corner equal to sign-off's worst slack in both modes,
   and no port check of the late and early models above sign-off's figure.
   The integration notes say what the chip adds to the models and how it
   takes the write lanes from the lane table. Lane table and the integration
-  notes' clock, port, model and power tables generated from run 16 and its
+  notes' clock, port, model and power tables generated from run 19 and its
   views.
 - Release 1.2's timing models (run 13) and the repeat test of the build
   (run 14: two clones at different paths give the same netlist, placement
   and figures; their databases differ only in the stored paths of the RTL
   files). DR-7: global route with no overflow (`runs/congestion.png`) and the
-  crossings per macro row (run 16).
+  crossings per macro row (run 19).
 - Own checks, each seen to fail on its fault case: reset check, elaboration
   stop, floorplan and frozen outline, scan flush, clock and lane reports,
   view read-back (layout and timing models) and integration figures.
 
 Open (nothing is on the pending list):
-- The write lanes meet their window with 0.049 ns (hold) and 0.122 ns
+- Release 2.0's target of strobe trees at least as good as release 1.1's
+  is missed by 1 ps at the fast corner: lane 3's skew is 0.023 ns against
+  release 1.1's worst of 0.022 ns (slow: 0.023 against 0.030 ns). The ECO's
+  strobe step weighs the slow corner only (run 19 record).
+- The write lanes meet their window with 0.101 ns (hold) and 0.132 ns
   (setup) at the slow corner, the least margin in the block; the chip's
   routing from these pins to the pads must stay matched within each lane.
-  Against release 1.1 the worst hold window (0.049 against 0.074 ns), the
-  launch spread (up to 0.239 against 0.211 ns), the strobe tree skew (0.042
-  against 0.030 ns) and the read capture setup (1.478 against 1.481 ns) came
-  out worse, though the lane structure did not change. In lane 2 the net
-  from the DQS register to its output stage carries 16.3 fF against 7.5 fF,
-  which delays the strobe by about 50 ps against its data; why, and the
-  other figures, were not traced (run 16 record).
+- The read capture groups of lanes 0 and 1 lie 0.4 to 0.6 mm from their
+  pins, placed by the global placer (R5-2); the plan had said they stay at
+  their pins.
 - Three review cases of the gating have no run: the edge of `scan_enable`
   against the gates' latches is left to a tester rule (R4-2), the reset check
   does not see the latches' state (R4-1), and no cycle-by-cycle comparison of
   gated and ungated RTL exists (R4-10). No capture cycle is checked.
 - The models cannot credit the clock path that a lane's data and strobe
-  share, so they read these windows 0.193 to 0.219 ns lower, negative at the
+  share, so they read these windows 0.192 to 0.218 ns lower, negative at the
   slow corner, and the chip sets those arcs aside for the lane table. The
   models hold for sign-off's input drivers (`sg13g2_buf_4`) and clock slews;
   their check arcs are single values.
