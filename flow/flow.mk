@@ -16,7 +16,8 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 SYNTH_INPUTS = $(RTL_FILES) constraints/kulan_ddrc.sdc flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/scan_domains.tcl flow/scan_replace.tcl \
   flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/scan_domains.tcl flow/port_band.tcl flow/lane_place.tcl flow/scan_stitch.tcl flow/post_detail_place.tcl
+PLACE_INPUTS = flow/scan_domains.tcl flow/port_band.tcl flow/lane_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl \
+  flow/post_detail_place.tcl
 CTS_INPUTS = flow/clock_spine.tcl flow/clock_balance.tcl flow/post_cts.tcl
 GRT_INPUTS = flow/global_route.tcl
 ROUTE_INPUTS = flow/finish.mk

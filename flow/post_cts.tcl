@@ -55,6 +55,13 @@ estimate_parasitics -placement
 
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 
+# Spare flops are kept from repair now that the tree is built
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Port budgets follow the tree, so the constraints are read again once it is built
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/kulan_ddrc.sdc

@@ -134,3 +134,6 @@ dict for {chain members} $chains {
 }
 
 lane_seal
+
+# Spares go on the sites that the lane cones left free, before legalization
+source $::env(FLOW_DIR)/spare_cells.tcl
