@@ -26,7 +26,7 @@ ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/eco.mk
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOOR_CHECK = openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place cts grt route finish gds eco check-floorplan-bad clean-flow
+.PHONY: synth floorplan place cts grt route finish gds eco check-floorplan-bad check-floorplan-spare-bad clean-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -109,6 +109,17 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 check-floorplan-bad: $(PLACED_ODB)
 	! CHECK_FAULT=tests/cases/floorplan_bad/rotate_macro.tcl $(FLOOR_CHECK) > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1
 	grep -q '^MISS: RL0 is R0, not MX' $(FLOW_LOGS)/check_floorplan_bad.log
+
+# The check must fail on a database with spare cluster 17 removed, and on one
+# with a spare input cut from its tie cell
+check-floorplan-spare-bad: $(PLACED_ODB)
+	! CHECK_FAULT=tests/cases/floorplan_bad/spare_cluster_removed.tcl $(FLOOR_CHECK) \
+	    > $(FLOW_LOGS)/check_floorplan_spare_removed.log 2>&1
+	grep -q '^MISS: 284 spare clusters, not 285$$' $(FLOW_LOGS)/check_floorplan_spare_removed.log
+	! CHECK_FAULT=tests/cases/floorplan_bad/spare_input_floating.tcl $(FLOOR_CHECK) \
+	    > $(FLOW_LOGS)/check_floorplan_spare_floating.log 2>&1
+	grep -q '^MISS: spare_123_nand2_0/A is not tied$$' $(FLOW_LOGS)/check_floorplan_spare_floating.log
+	grep -q '^FLOORPLAN FAIL (1 misses)$$' $(FLOW_LOGS)/check_floorplan_spare_floating.log
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -243,21 +243,23 @@ foreach inst [$block getInsts] {
     for {set index 0} {$index < [llength $regions]} {incr index} {
         lassign [lindex $regions $index 0] x1 y1 x2 y2
         if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-            dict incr logic $index
+            dict lappend logic $index [list $x $y]
             break
         }
     }
 }
 
 # Grid of each region: the fewest clusters whose grid cells are small enough
-# for the distance, and one cluster for every cells_per_cluster logic cells
+# for the distance, and one cluster for every cells_per_cluster logic cells.
+# A grid cell without logic gets no cluster.
 set points {}
 for {set index 0} {$index < [llength $regions]} {incr index} {
     lassign [lindex $regions $index] box kind
     lassign $box x1 y1 x2 y2
     set width [expr {($x2 - $x1) / double($dbu)}]
     set height [expr {($y2 - $y1) / double($dbu)}]
-    set count [expr {[dict exists $logic $index] ? [dict get $logic $index] : 0}]
+    set members [expr {[dict exists $logic $index] ? [dict get $logic $index] : {}}]
+    set count [llength $members]
     set needed [expr {int(ceil($count / double($cells_per_cluster)))}]
     set best {}
     for {set rows 1} {$rows <= 12} {incr rows} {
@@ -274,14 +276,23 @@ for {set index 0} {$index < [llength $regions]} {incr index} {
         }
     }
     lassign $best rows columns
+    set used [dict create]
+    foreach member $members {
+        lassign $member x y
+        set i [expr {min($columns - 1, int(($x - $x1) * $columns / double($x2 - $x1)))}]
+        set j [expr {min($rows - 1, int(($y - $y1) * $rows / double($y2 - $y1)))}]
+        dict set used "$i $j" 1
+    }
     for {set j 0} {$j < $rows} {incr j} {
         for {set i 0} {$i < $columns} {incr i} {
-            lappend points [list [expr {round($x1 + ($i + 0.5) * ($x2 - $x1) / $columns)}] \
-                [expr {round($y1 + ($j + 0.5) * ($y2 - $y1) / $rows)}]]
+            if {[dict exists $used "$i $j"]} {
+                lappend points [list [expr {round($x1 + ($i + 0.5) * ($x2 - $x1) / $columns)}] \
+                    [expr {round($y1 + ($j + 0.5) * ($y2 - $y1) / $rows)}]]
+            }
         }
     }
-    utl::info FLW 961 [format "spares: %s %.0f x %.0f um, %d logic cells, %d x %d clusters" \
-        $kind $width $height $count $columns $rows]
+    utl::info FLW 961 [format "spares: %s %.0f x %.0f um, %d logic cells, %d x %d grid, %d clusters" \
+        $kind $width $height $count $columns $rows [dict size $used]]
 }
 
 # Clusters

@@ -433,7 +433,7 @@ for {set chain 0} {$chain < 14} {incr chain} {
 }
 set flops 0
 foreach inst $cells {
-    if {[is_flop $inst]} {
+    if {[is_flop $inst] && ![string match spare_* [$inst getName]]} {
         incr flops
         if {![is_scan_flop $inst]} {
             miss "[$inst getName] is not a scan flop"
@@ -443,6 +443,238 @@ foreach inst $cells {
     }
 }
 puts "Scan: $flops flops, [dict size $on_chain] on chains"
+
+# Spare cells against the spare plan: 285 clusters of these cells, each
+# input on a tie cell of its own cluster, each output open, and every logic
+# cell within 100 um of a spare of each kind (160 um in the channels)
+set spare_clusters 285
+set spare_plan {
+    flop sg13g2_sdfrbpq_1 1
+    mux2 sg13g2_mux2_1 1
+    xor2 sg13g2_xor2_1 1
+    buf sg13g2_buf_4 1
+    a21oi sg13g2_a21oi_1 1
+    o21ai sg13g2_o21ai_1 1
+    nand2 sg13g2_nand2_1 2
+    nor2 sg13g2_nor2_1 2
+    inv sg13g2_inv_1 2
+    tielo sg13g2_tielo 3
+    tiehi sg13g2_tiehi 1
+}
+set spare_reach 100.0
+set channel_reach 160.0
+
+set spares [dict create]
+set spare_clusters_found [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> cluster kind index]} {
+        continue
+    }
+    dict lappend spares $kind $inst
+    dict set spare_clusters_found $cluster 1
+    set master [[$inst getMaster] getName]
+    set planned {}
+    foreach {plan_kind plan_master plan_count} $spare_plan {
+        if {$plan_kind eq $kind} {
+            set planned $plan_master
+        }
+    }
+    if {$planned eq {}} {
+        miss "[$inst getName] is no kind of the spare plan"
+        continue
+    }
+    check {$master eq $planned} "[$inst getName] is $master, not $planned"
+    check {[$inst getPlacementStatus] in {FIRM LOCKED}} "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    if {$kind ne "flop" || [info exists ::env(CHECK_SPARE_FLOPS_KEPT)]} {
+        check {[$inst isDoNotTouch]} "[$inst getName] is not kept from repair"
+    }
+
+    # Ties drive their own cluster's spare inputs, at most eight
+    if {$kind in {tielo tiehi}} {
+        set net [[$inst getFirstOutput] getNet]
+        if {$net eq "NULL"} {
+            miss "[$inst getName] drives nothing"
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [[$iterm getInst] getName]
+            }
+        }
+        check {[llength $loads] <= 8} "[$inst getName] drives [llength $loads] inputs, more than eight"
+        foreach load $loads {
+            check {[string match spare_${cluster}_* $load]} "[$inst getName] drives $load, outside its cluster"
+        }
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            check {[$iterm getNet] eq "NULL"} "[$inst getName]/$pin is connected"
+            continue
+        }
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        set tie [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+        if {$tie eq "NULL"} {
+            miss "[$inst getName]/$pin is not tied"
+            continue
+        }
+        set tie_name [[$tie getInst] getName]
+        if {![regexp "^spare_${cluster}_(tielo|tiehi)_\\d+$" $tie_name -> value]} {
+            miss "[$inst getName]/$pin is on $tie_name, not a tie cell of its cluster"
+            continue
+        }
+        if {$pin eq "RESET_B"} {
+            check {$value eq "tiehi"} "[$inst getName]/RESET_B is tied low, so the flop is held in reset"
+        } elseif {$pin in {CLK SCE}} {
+            check {$value eq "tielo"} "[$inst getName]/$pin is not tied low"
+        }
+    }
+}
+check {[dict size $spare_clusters_found] == $spare_clusters} \
+    "[dict size $spare_clusters_found] spare clusters, not $spare_clusters"
+foreach {kind master count} $spare_plan {
+    set found [expr {[dict exists $spares $kind] ? [llength [dict get $spares $kind]] : 0}]
+    check {$found == $spare_clusters * $count} "$found spare $kind cells, not [expr {$spare_clusters * $count}]"
+}
+
+# Lane cones: the fixed standard cells besides the spares, boxed by lane
+set lane_spans {}
+foreach index {0 1 2 3 4} {
+    lappend lane_spans [group_span [lane_patterns $index] south]
+}
+set lane_boxes [dict create]
+foreach inst $cells {
+    if {[$inst getPlacementStatus] ne "FIRM" || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set lane {}
+    foreach index {0 1 2 3 4} {
+        lassign [lindex $lane_spans $index] west east
+        if {$x > $west - 100 * $dbu && $x < $east + 100 * $dbu} {
+            set lane $index
+        }
+    }
+    if {$lane eq {}} {
+        miss "fixed cell [$inst getName] lies beside no lane"
+        continue
+    }
+    if {[dict exists $lane_boxes $lane]} {
+        lassign [dict get $lane_boxes $lane] x1 y1 x2 y2
+        dict set lane_boxes $lane [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+            [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    } else {
+        dict set lane_boxes $lane [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+check {[dict size $lane_boxes] == 5} "lane cone cells found for [dict size $lane_boxes] lanes, not 5"
+dict for {kind members} $spares {
+    foreach inst $members {
+        set box [$inst getBBox]
+        dict for {lane lane_box} $lane_boxes {
+            lassign $lane_box x1 y1 x2 y2
+            if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+                miss "[$inst getName] lies among the cone cells of lane $lane"
+            }
+        }
+    }
+}
+
+# Channels beside each macro row
+set channels {}
+dict for {row members} $rows {
+    if {[llength $members] == 2} {
+        lassign [lsort -index 0 $members] west east
+        lappend channels [list [[lindex $west 1] xMax] [[lindex $west 1] yMin] [[lindex $east 1] xMin] [[lindex $west 1] yMax]]
+    }
+}
+
+# Distance from each logic cell to the nearest spare of each kind. Spares are
+# sorted into 50 um buckets, and a cell looks at the seven by seven buckets
+# around its own, which is exact for any distance up to 150 um.
+set bucket [expr {round(50.0 * $dbu)}]
+set logic_points {}
+foreach inst $cells {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set in_channel 0
+    foreach channel $channels {
+        lassign $channel x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            set in_channel 1
+        }
+    }
+    lappend logic_points [list $x $y $in_channel [$inst getName]]
+}
+foreach {kind master count} $spare_plan {
+    if {![dict exists $spares $kind]} {
+        continue
+    }
+    set all {}
+    set grid [dict create]
+    foreach inst [dict get $spares $kind] {
+        set box [$inst getBBox]
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        dict lappend grid "[expr {[lindex $point 0] / $bucket}] [expr {[lindex $point 1] / $bucket}]" $point
+        lappend all $point
+    }
+    set near [dict create]
+    set worst 0
+    set worst_cell {}
+    set worst_channel 0
+    foreach entry $logic_points {
+        lassign $entry x y in_channel name
+        set key "[expr {$x / $bucket}] [expr {$y / $bucket}]"
+        if {![dict exists $near $key]} {
+            lassign $key bx by
+            set candidates {}
+            for {set i [expr {$bx - 3}]} {$i <= $bx + 3} {incr i} {
+                for {set j [expr {$by - 3}]} {$j <= $by + 3} {incr j} {
+                    if {[dict exists $grid "$i $j"]} {
+                        lappend candidates {*}[dict get $grid "$i $j"]
+                    }
+                }
+            }
+            dict set near $key $candidates
+        }
+        set best {}
+        foreach point [dict get $near $key] {
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$best eq {} || $distance < $best} {
+                set best $distance
+            }
+        }
+        if {$best eq {} || $best > 3 * $bucket} {
+            foreach point $all {
+                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+                if {$best eq {} || $distance < $best} {
+                    set best $distance
+                }
+            }
+        }
+        if {$in_channel} {
+            set worst_channel [expr {max($worst_channel, $best)}]
+        } elseif {$best > $worst} {
+            set worst $best
+            set worst_cell $name
+        }
+    }
+    puts [format "Spare %-5s %4d cells, farthest logic cell %.1f um away (%s), in the channels %.1f um" \
+        $kind [llength $all] [expr {$worst / $dbu}] $worst_cell [expr {$worst_channel / $dbu}]]
+    check {$worst / $dbu <= $spare_reach} [format "%s is %.1f um from the nearest spare %s" $worst_cell [expr {$worst / $dbu}] $kind]
+    check {$worst_channel / $dbu <= $channel_reach} [format "a channel cell is %.1f um from the nearest spare %s" \
+        [expr {$worst_channel / $dbu}] $kind]
+}
 
 # Legal placement, macros included
 if {[catch {check_placement -verbose} error]} {

@@ -29,6 +29,7 @@ step placement make place
 step early signoff run $config --early $placed -j 8 --out build/signoff/ci-early
 step floorplan make check-floorplan
 step floorplan-fault make check-floorplan-bad
+step floorplan-spare-fault make check-floorplan-spare-bad
 step scan-flush make scan-flush SCAN_DB=$placed
 step scan-flush-fault make scan-flush-fault SCAN_DB=$placed
 

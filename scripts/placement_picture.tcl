@@ -108,6 +108,27 @@ puts "Clock spine cells: $spine"
 puts "Lane clock drivers: $lanes"
 puts "Clock gates: $gates"
 
+# Spare clusters, one marker each at the middle of its cells
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+        gui::highlight_inst [$inst getName] 6
+        set box [$inst getBBox]
+        dict lappend clusters $cluster [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+}
+dict for {cluster points} $clusters {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0] / [llength $points]}]
+        set y [expr {$y + [lindex $point 1] / [llength $points]}]
+    }
+    add_label -position [list $x $y] -color white -size 9 "+"
+}
+puts "Spare clusters: [dict size $clusters]"
+
 # SRAM names
 set srams 0
 foreach inst [$block getInsts] {
@@ -129,6 +150,7 @@ lappend entries white "\u25c6" "clk_core spine, branch and tap cells ($spine)"
 lappend entries orange "\u25b2" "lane clock drivers ([expr {$lanes ? $lanes : "none"}])"
 lappend entries white "\u25cf" "clock gates, read gates included ([expr {$gates ? $gates : "none"}])"
 lappend entries magenta "\u2014" "clk_core trunk and branch wires"
+lappend entries white "+" "spare cell clusters ([dict size $clusters])"
 set index 0
 foreach {colour symbol text} $entries {
     set x [expr {[$die xMin] / $dbu + 10.0 + ($index % 3) * $step}]

@@ -149,8 +149,16 @@ with open(f'{out}/delays.hex', 'w') as file:
         file.write(f'{chain[3]:04x}\n')
 stitched = sum(chain[2] for chain in chains)
 scan_flops = sum(1 for master, _ in instances.values() if flop.match(master))
+
+# Spare flops stay off the chains, each with its clock on a tie-low cell
+def held_spare(name, master, pins):
+    source = driver.get(pins.get('CLK', ''))
+    return (flop.match(master) and re.match(r'spare_\d+_flop_\d+$', name)
+            and source is not None and instances[source[0]][0] == 'sg13g2_tielo')
+
+held = sum(1 for name, (master, pins) in instances.items() if held_spare(name, master, pins))
 with open(f'{out}/unstitched.txt', 'w') as file:
-    file.write(f'{scan_flops - stitched}\n')
+    file.write(f'{scan_flops - stitched - held} {held}\n')
 
 # We delay every flop output by 1 ns. With zero-delay cells, a flop one clock buffer
 # deeper than its neighbour in the chain could otherwise take the neighbour's new value.
@@ -195,7 +203,8 @@ for line in open(f'{out}/chains.txt'):
     note = f' in {delay} cycles' if delay not in ('0', flops) else ''
     failed |= verdict == 'FAIL'
     print(f'chain {int(chain):2d}  {clock:<28}  length {int(flops):4d}{note}  {verdict}  {detail}')
-unstitched = int(open(f'{out}/unstitched.txt').read())
+unstitched, held = (int(field) for field in open(f'{out}/unstitched.txt').read().split())
+print(f'{held} spare flops off the chains, clock tied low')
 if unstitched:
     print(f'{unstitched} scan flops are on no chain')
     failed = True
