@@ -3,7 +3,7 @@
 CONFIG := signoff/kulan_ddrc.toml
 
 .PHONY: all ci test bench early check-floorplan reset-x reset-x-fault model signoff picture \
-    unit-table placement-picture congestion-map row-crossings clean
+    unit-table spare-list placement-picture congestion-map row-crossings clean
 
 all: place
 
@@ -21,6 +21,7 @@ include flow/flow.mk
 include scripts/scan.mk
 include scripts/reports.mk
 -include model/model.mk
+include scripts/lockstep.mk
 
 # Sign-off of the placed database before routing
 early: place
@@ -47,11 +48,14 @@ picture:
 	PICTURE_DB=$(ECO_RESULTS)/6_final.odb PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_splash -exit scripts/layout_picture.tcl
 
-# Cells and area per unit of the synthesized netlist, included by the specification
+# Cells and area per unit of the synthesized netlist, included by the specification,
+# and the spare cells of the placed design apart from them
 UNIT_DB ?= $(FLOW_RESULTS)/1_synth.odb
+UNIT_SPARE_DB ?= $(PLACED_ODB)
 
 unit-table:
-	UNIT_DB=$(UNIT_DB) UNIT_RST=doc/unit_table.rst openroad -exit -no_splash -threads 4 scripts/unit_table.tcl
+	UNIT_DB=$(UNIT_DB) UNIT_SPARE_DB=$(UNIT_SPARE_DB) UNIT_RST=doc/unit_table.rst \
+	    openroad -exit -no_splash -threads 4 scripts/unit_table.tcl
 
 # Placement picture for the README: cells by unit, SRAMs named, clock spine marked
 PICTURE_DB ?= $(ECO_RESULTS)/6_final.odb
@@ -60,6 +64,14 @@ PLACEMENT_PNG ?= runs/placement.png
 placement-picture:
 	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(PLACEMENT_PNG) QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_splash -exit -threads 4 scripts/placement_picture.tcl
+
+# Spare clusters of the final layout for the integration notes
+SPARE_DB ?= $(ECO_RESULTS)/6_final.odb
+SPARE_RUN ?= the layout of this checkout
+
+spare-list:
+	SPARE_DB=$(SPARE_DB) SPARE_RST=doc/integration_spares.rst SPARE_RUN="$(SPARE_RUN)" \
+	    openroad -exit -no_splash -threads 4 scripts/spare_list.tcl
 
 # Global route congestion map and the vertical track use beside each macro row
 CONGESTION_DB ?= $(FLOW_RESULTS)/5_1_grt.odb

@@ -319,8 +319,13 @@ their plusargs.
      - high
      - Each enable was traced against its group's loads in the RTL. Where
        the gate opens wider than the load, the exact load stays in front of
-       D. No cycle-by-cycle comparison with the ungated RTL exists.
-     - the locked bench's twelve runs on the gated RTL
+       D.
+     - the locked bench's twelve runs on the gated RTL; ``make lockstep``
+       runs release 1.1's ungated RTL beside it under each of the twelve
+       runs and compares every output port in every cycle of its clock from
+       reset: no mismatch over 440,169 ``clk_core`` and 80,025 ``clk_reg``
+       cycles. With one term taken from the configuration registers' gate
+       enable it fails with 43 mismatches in the init run
    * - R4-11
      - In zero-delay simulation a flop behind the gate could take a value
        launched on the same edge.

@@ -93,12 +93,15 @@ def wrapper(ports):
 
     lines.append("    // Mismatch report")
     lines.append("    longint mismatches = 0;")
+    lines.append("    bit port_reported [string];")
     lines.append("")
+    lines.append(f"    // Beyond the first {REPORT_LIMIT} only the first mismatch of each port is printed")
     lines.append("    task automatic report(string clock, longint cycle, string port, logic [63:0] gated, logic [63:0] ungated);")
     lines.append("        mismatches++;")
-    lines.append(f"        if (mismatches <= {REPORT_LIMIT})")
+    lines.append(f"        if (mismatches <= {REPORT_LIMIT} || !port_reported.exists(port))")
     lines.append("            $display(\"LOCKSTEP MISMATCH at %0.3f ns, %s cycle %0d: %s gated 'h%0h ungated 'h%0h\",")
     lines.append("                     $realtime, clock, cycle, port, gated, ungated);")
+    lines.append("        port_reported[port] = 1'b1;")
     lines.append("    endtask")
 
     by_clock = {}

@@ -32,7 +32,7 @@ for file in $files; do
 done
 if [ -n "$patch_file" ]; then
     [ -f "$patch_file" ] || give_up "missing $patch_file"
-    patch -d "$out/gated" -p1 < "$patch_file" > "$out/patch.log" 2>&1 || give_up "$patch_file does not apply"
+    patch --batch -d "$out/gated" -p1 < "$patch_file" > "$out/patch.log" 2>&1 || give_up "$patch_file does not apply"
 fi
 
 # Ungated copy from the reference commit, with that commit's own file list
@@ -52,6 +52,7 @@ sources=$(python3 scripts/lockstep.py "$out") || give_up "lockstep top not gener
 runs=${LOCKSTEP_RUNS:-$(python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')}
 expected=$(echo "$runs" | wc -w)
 [ "$expected" -gt 0 ] || give_up "no bench runs"
+rm -f "$out/bench/obj/kulan_ddrc_tb"
 bench_status=0
 BENCH_OUT="$out/bench" DESIGN_FILES="$sources" RUNS="$runs" sh tb/run_bench.sh > "$out/run_bench.log" 2>&1 || bench_status=$?
 [ -x "$out/bench/obj/kulan_ddrc_tb" ] || { cat "$out/run_bench.log"; give_up "bench build failed, see $out/bench/build.log"; }

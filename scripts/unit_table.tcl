@@ -1,6 +1,7 @@
 # Cells and area per unit of the synthesized netlist (openroad, from the project root)
 #   UNIT_DB   synthesized database (1_synth.odb)
 #   UNIT_RST  table to write
+#   UNIT_SPARE_DB  placed database whose spare cells are listed apart (optional)
 
 set database $::env(UNIT_DB)
 set output $::env(UNIT_RST)
@@ -291,6 +292,50 @@ and %s a pair of gates that does the same job (mostly nand2 into o21ai), and the
 muxes. The other %s have the hold merged into their next-state logic, which is counted as other logic." \
     [thousands $enable_flops] [thousands $flop] [thousands [dict get $mux_shapes single]] \
     [thousands [dict get $mux_shapes pair]] [thousands [dict get $mux_shapes merged]]]
+
+# Spare cells of the placed design, which the netlist does not hold
+if {[info exists ::env(UNIT_SPARE_DB)]} {
+    if {![file exists $::env(UNIT_SPARE_DB)]} {
+        puts "UNIT TABLE FAIL: no database $::env(UNIT_SPARE_DB)"
+        exit 1
+    }
+    set placed [odb::dbDatabase_create]
+    odb::read_db $placed $::env(UNIT_SPARE_DB)
+    set spare_kinds [dict create]
+    set clusters [dict create]
+    foreach inst [[[$placed getChip] getBlock] getInsts] {
+        if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+            continue
+        }
+        dict set clusters $cluster 1
+        set master [[$inst getMaster] getName]
+        dict incr spare_kinds $master
+    }
+    if {![dict size $clusters]} {
+        puts "UNIT TABLE FAIL: no spare cells in $::env(UNIT_SPARE_DB)"
+        exit 1
+    }
+    set spare_table [list [list cell cells "area (um2)"]]
+    set spare_count 0
+    set spare_area 0.0
+    foreach master [lsort [dict keys $spare_kinds]] {
+        set lib_master [[ord::get_db] findMaster $master]
+        set area [expr {[dict get $spare_kinds $master] * [$lib_master getWidth] * [$lib_master getHeight] / ($dbu * $dbu)}]
+        lappend spare_table [list $master [thousands [dict get $spare_kinds $master]] [thousands $area]]
+        incr spare_count [dict get $spare_kinds $master]
+        set spare_area [expr {$spare_area + $area}]
+    }
+    lappend spare_table [list total [thousands $spare_count] [thousands $spare_area]]
+    set function_area [expr {$flop_area + $mux_area + $other_area}]
+    puts $channel ""
+    puts $channel "Spare cells of [string map [list "[pwd]/" ""] $::env(UNIT_SPARE_DB)], in [dict size $clusters] clusters, apart from the function:"
+    puts $channel ""
+    puts $channel [rst_table $spare_table 1]
+    puts $channel ""
+    puts $channel [format "The spares add %.1f%% to the standard cells of the netlist and %.1f%% to their area." \
+        [expr {100.0 * $spare_count / $total_cells}] [expr {100.0 * $spare_area / $function_area}]]
+    puts "Spare cells $spare_count in [dict size $clusters] clusters, [format %.0f $spare_area] um2"
+}
 close $channel
 
 puts [rst_table $count_table 1]
