@@ -818,6 +818,138 @@ of about 900, chain 8 holds the 79 ``clk_reg`` flops and chains 9 to 13 the 78
 flops of each lane's strobe domain, inverted-strobe flops first. A chain that
 would end on a synchronizer's first stage ends on the nearest other flop.
 
+Spare cells
+-----------
+
+Once the base layers are fixed, a functional fix must be made in metal and
+via masks alone. The layout therefore carries clusters of unused cells spread
+over the logic, which such a fix connects by new wires. We choose the cells
+from those that the netlist already uses most and from what a small fix
+needs: a few gates for an enable or a decode, a mux for a new select, an XOR
+for a parity or a compare, a buffer for a long new net, and a flop that can
+join a scan chain.
+
+Contents
+~~~~~~~~
+
+==================== ===== =========================================================
+cell                 count use
+==================== ===== =========================================================
+``sg13g2_sdfrbpq_1`` 1     new register bit, the chains' own scan flop with reset
+``sg13g2_mux2_1``    1     new select
+``sg13g2_xor2_1``    1     parity, compare
+``sg13g2_buf_4``     1     a long new net (the netlist uses ``buf_1`` to ``buf_16``)
+``sg13g2_a21oi_1``   1     AND-OR-invert
+``sg13g2_o21ai_1``   1     OR-AND-invert
+``sg13g2_nand2_1``   2     gates
+``sg13g2_nor2_1``    2     gates
+``sg13g2_inv_1``     2     inversions, including those that other spares need
+``sg13g2_tielo``     3     hold the inputs low
+``sg13g2_tiehi``     1     holds the flop's reset and the NAND inputs high
+==================== ===== =========================================================
+
+A cluster has 16 cells and 197.8 um2. Each tie cell drives at most eight
+inputs, the fanout limit of the kit's Liberty, so the 22 low inputs need
+three tie-lows. The ties belong to their cluster, and a fix that takes an
+input off its tie leaves the tie's other loads as they are.
+
+Distance
+~~~~~~~~
+
+A fix reaches a spare by two new wires: one from the net that it taps to the
+spare's input, and one from the spare's output to the load. With the spare
+at a distance D (Manhattan) from the logic it joins, each wire is about D
+long. At the slow corner the flow's wire model has 0.173 fF and 2.07 ohm per
+um. An ``inv_1`` or ``nand2_1`` output slows by 4.3 ps per fF, and a
+``nor2_1`` or ``a21oi_1`` output by 9.1 ps per fF on its rising edge, the
+weakest in a cluster. A fix whose first wire is driven by an X1 NAND and
+whose second by a spare NOR therefore adds::
+
+    (4.3 + 9.1) ps/fF x 0.173 fF/um x D + 2 x 0.5 x 2.07 ohm/um x 0.173 fF/um x D^2
+
+which is 0.236 ns at D = 100 um. We allow the wires of a fix 0.25 ns, a
+little over 3% of the 7.27 ns period, so every logic cell must lie within
+100 um of a spare of each kind. With the spare gate's own delay, such a fix
+fits a path with about 0.5 ns of setup slack at the slow corner.
+
+Where they go
+~~~~~~~~~~~~~
+
+``flow/spare_cells.tcl`` places the clusters in the placement stage, after
+global placement, once the lane cones are fixed and before legalization. The
+logic lies in the four bands and in the east column beside each macro row.
+Each of these regions is cut into a grid whose cells are at most 80 um from
+their middle (half the width plus half the height), and a grid cell that
+holds logic gets one cluster at its middle. The other 20 um allow for the
+spread of a cluster, whose cells lie within 10 um of its point, and for cells
+in the mouths of the channels, up to 10 um outside a band. A region also gets
+at least one cluster for every 200 logic cells, so that the dense bands have
+more. On run 21's global placement that rule did not bind, and the grid gave:
+
+======================== =============== =========== ====== ========
+region                   size (um)       logic cells grid   clusters
+======================== =============== =========== ====== ========
+south band               2100 x 62       2,142       22 x 1 19
+east column, RL row      535 x 157       211         7 x 2  7
+line band                2100 x 192      7,819       33 x 2 60
+east column, WL to Q2    535 x 324       3,395       7 x 4  23
+central band             2100 x 317      18,452      27 x 4 104
+east column, Q0 row      535 x 157       709         7 x 2  6
+north band               2100 x 194      11,015      34 x 2 66
+total                                    43,743             285
+======================== =============== =========== ====== ========
+
+The 285 clusters hold 4,560 cells and 56,364 um2, which is 11.9% of the
+netlist's standard cells, 8.6% of their area and 1.9% of the core. The
+placed design of run 21 is at 55.6% utilization, 1.9 points of it spares. Its
+farthest logic cell outside the channels is 98.9 um from a tie-high and at
+most 95.0 um from a spare of every other kind.
+
+Each cell of a cluster goes to the free site nearest its point, the flop
+first, within eight rows. A site is free when no fixed cell, blockage or lane
+cone holds it. The channels between the SRAMs carry the row crossings, and
+their soft blockages keep spares out of them. A lane cone's box, its fixed
+cells merged where they lie within 20 um, is kept free too, so the lanes keep
+the sites that their cells were given. Legalization then moves the global
+placer's cells around the clusters. The repair buffers that land in the
+channels are up to 160 um from a spare (140 um in run 21).
+
+How they are held
+~~~~~~~~~~~~~~~~~
+
+Every spare input is tied and every output is left open. The cells are
+placed FIRM, so no legalization moves them, and they and their tie nets are
+marked dont_touch, so no repair sizes, buffers or uses them. A dont_touch
+flop stops the clock tree builder (ODB-0370), so the flops are marked only
+after the tree is built (``flow/post_cts.tcl``). A spare flop has its clock,
+D, scan input and scan enable tied low and its reset tied high. It is on no
+clock net, so the tree and the clock report never see it, and it is on no
+chain.
+
+A fix takes a gate by cutting each input it needs from its tie and joining
+it to the function's net, and by joining the output to the load, whose old
+connection is cut. A spare flop joins a ``clk_core`` leaf net of its
+neighbourhood that has room under the fanout limit, takes its reset from the
+net that resets the flops of the same register, and joins the chain that
+passes nearest: the scan input of the chain's next flop moves to the spare's
+Q, and the spare's scan input and scan enable join the chain's net and the
+scan enable there. Only the nets of the fix are routed again.
+
+Checks
+~~~~~~
+
+Sign-off needs no entry for the spares. The floorplan check holds the placed
+design to this section: 285 clusters with every kind at its count, every
+input on a tie of its own cluster with the flop's clock and scan enable low
+and its reset high, every output open, every spare fixed and kept from
+repair, none in a lane cone's box, and every logic cell outside the channels
+within 100 um of a spare of each kind (160 um in the channels). It fails on a
+layout without cluster 17 and on one with an input of a spare NAND left
+floating. The scan flush counts the spare flops apart, each with its clock
+on a tie-low, and still fails on any other flop off the chains. The unit
+table lists the spares of the placed design apart from the function, and
+"Integration notes", section Spare cells, lists each cluster.
+
 Timing modes
 ------------
 

@@ -1,3 +1,71 @@
+Release 2.1
+===========
+
+Release 2.1 of kulan_ddrc adds spare cells for metal-only fixes to the
+layout of release 2.0. The RTL, the testbench and the timing constraints are
+unchanged. The layout is that of run 21, built by one ``make signoff`` from a
+clean checkout of commit ``a4f2177`` and judged by the ``signoff`` command in
+``func`` and ``shift`` at the slow, typical and fast corners, with the verdict
+SIGNOFF PASS and nothing on the pending list. The views, their check, the
+lane table and the integration figures come from the same build.
+
+The layout holds 285 clusters of 16 cells each, 4,560 cells and 56,364 um2
+in all. A cluster contains a scan flop with asynchronous reset
+(``sg13g2_sdfrbpq_1``), a ``mux2_1``, an ``xor2_1``, a ``buf_4``, an
+``a21oi_1``, an ``o21ai_1``, two each of ``nand2_1``, ``nor2_1`` and ``inv_1``,
+and three tie-low and one tie-high cells for their inputs. The clusters are
+placed where the logic is, every logic cell outside the macro channels lies
+within 100 um of a spare of each kind, and no spare sits on a lane cone's
+sites. The specification gives the plan in section Spare cells, and the
+integration notes list every cluster.
+
+Spare cells apart from the function, from the unit table of run 21's placed
+design:
+
+=========================== ========= ============
+                            cells     area (um2)
+=========================== ========= ============
+function, synthesized       38,340    654,318
+spares                      4,560     56,364
+=========================== ========= ============
+
+The spares add 11.9% to the netlist's cells and 8.6% to their area, and take
+the placed utilization from 53.7% to 55.6%. Their inputs are tied and their
+outputs open, so they draw leakage only: the power on the workload run is
+47.91 mW as in release 2.0.
+
+Against release 2.0 (run 19), worst over the lanes:
+
+=============================== ============ ============
+figure                          release 2.0  release 2.1
+=============================== ============ ============
+setup slack, slow (ns)          +0.132       +0.107
+hold slack, every mode (ns)     +0.063       +0.061
+clk_core insertion, slow (ns)   2.454        2.448
+clk_core skew, slow (ns)        0.357        0.348
+strobe tree skew, slow (ns)     0.023        0.029
+strobe tree skew, fast (ns)     0.023        0.023
+launch spread, slow (ns)        0.184        0.186
+window setup, slow (ns)         0.132        0.141
+window hold, slow (ns)          0.101        0.098
+capture setup, slow (ns)        1.519        1.469
+capture hold, slow (ns)         1.783        1.696
+=============================== ============ ============
+
+Every write lane figure and the strobe tree skew are within 10 ps of
+release 2.0's at every corner. The read capture slack is 16 to 87 ps lower
+at the three corners and still more than 1.4 ns clear of its limit. Its cause
+was not traced beyond the placement of the capture groups of lanes 0 and 1,
+which the global placer sets away from their pins (run 21 record).
+
+The gated RTL was also run in lockstep with release 1.1's ungated RTL under
+each of the testbench's twelve runs (``make lockstep``), with no mismatch at
+any output port (review row R4-10).
+
+For the chip, the netlist view now contains the spare cells, and the view
+check accepts a spare flop's clock pin on its tie-low cell as unclocked. The
+abstract, the pins and the timing models keep their form.
+
 Release 2.0
 ===========
 

@@ -211,3 +211,13 @@ is the core. Overflow and DRC are blank where the stage was not reached.
      - 0
      - 2.95
      - 50,000 routed
+   * - :doc:`run21_spare_cells`
+     - spare cells, commit ``a4f2177``
+     - SIGNOFF PASS at 47.91 mW, release 2.1; read capture 16 to 87 ps below release 2.0
+     - +0.107
+     - 0
+     - 0.061
+     - 0
+     - 0
+     - 2.95
+     - 54,520 routed

@@ -67,6 +67,13 @@ foreach entry $found {
     if {[string match "*unconstrained endpoint*" $heading] && [string match u_block/* $name]} {
         set accepted [expr {[string range $name 8 end] in $asynchronous}]
     }
+
+    # A spare flop's clock pin sits on its cluster's tie-low cell until an ECO takes it
+    if {[string match "*unclocked*" $heading] && [regexp {^spare_\d+_flop_\d+/CLK$} $name]} {
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+        set accepted [expr {[llength $drivers] == 1
+            && [get_property [get_cells -of_objects $drivers] ref_name] eq "sg13g2_tielo"}]
+    }
     puts "SETUP $part $corner [expr {$accepted ? {accepted} : {miss}}] $name ($heading)"
 }
 

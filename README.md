@@ -10,34 +10,35 @@ on a fifth lane, and each lane captures its read data on a gated strobe. The
 block is one flat level, `kulan_ddrc`, with eight `RM_IHPSG13_2P_256x32_c2_bm_bist`
 SRAMs.
 
-![Placement of kulan_ddrc, run 19: the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine and its taps, the clock gates as white dots, and the five lane clock roots](runs/placement.png)
+![Placement of kulan_ddrc, run 21: the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine and its taps, the clock gates as white dots, the five lane clock roots, and the spare clusters as crosses](runs/placement.png)
 
-**Release 2.0, signed off.** Release 2.0 gates the clock of 4,790 of the
-7,180 `clk_core` flops through 101 clock gates, which takes the power on the
-workload run from 93.25 mW to **47.91 mW** (clock network 27.78 mW, flops
-14.24, logic 1.99, SRAMs 3.90). Run 19, one `make signoff` from a clean
-checkout of commit `c86467d`, gives **SIGNOFF PASS**: every check passes in
-`func` and `shift` at the slow, typical and fast corners, and none is
-pending. Setup is met with +0.163 ns inside the block and +0.132 ns at the
-write lanes' pins, hold with +0.063 ns, and no slew, capacitance or fanout
-limit is exceeded. The clock and lane reports, the scan flush of all 14
-chains and the reset check pass on the same database. The write lanes' cells
-are now fixed beside their pins before legalization, so that their windows,
-spread and read capture are better than release 1.1's at every corner; the
-strobe tree skew is better at the slow corner (0.023 against 0.030 ns) and
-1 ps worse at the fast corner (0.023 against 0.022 ns, see Open). The first
-build of release 2.0 (run 16, commit `0aecf10`) differs from this one in the
-lanes' placement and in the ECO. The release note (`doc/release.rst`) gives
-the power and the cells per unit against release 1.1, the hand-off views
-and what the chip adds to the timing models.
+**Release 2.1, signed off.** Release 2.1 adds 285 clusters of spare cells
+(4,560 cells, 56,364 um2) to the layout of release 2.0, so that a functional
+fix costs only metal and via masks. The RTL, testbench and constraints are
+those of release 2.0. Run 21, one `make signoff` from a clean checkout of
+commit `a4f2177`, gives **SIGNOFF PASS**: every check passes in `func` and
+`shift` at the slow, typical and fast corners, and none is pending. The
+power on the workload run stays at **47.91 mW**. Setup is met with +0.107 ns,
+hold with +0.061 ns. The clock and lane reports, the scan flush of all 14
+chains and the reset check pass on the same database. The write lane figures
+and strobe skews are within 10 ps of release 2.0's, but the read capture
+slack is 16 to 87 ps lower (see Open). The gated RTL ran in lockstep with
+release 1.1's ungated RTL under all twelve testbench runs with no mismatch
+(`make lockstep`, review row R4-10). The release note (`doc/release.rst`)
+gives the spares apart from the function and the figures against release
+2.0.
+
+Release 2.0 (run 19, commit `c86467d`) gates the clock of 4,790 of the 7,180
+`clk_core` flops through 101 clock gates, which took the power from 93.25 mW
+to 47.91 mW.
 
 Release 1.2, the ungated layout of run 12 with the timing models of run 13,
 is rebuilt from commit `6dc53ef`, and its views from commit `6c2c81f`.
 
 ## Targets
 
-Every figure below comes from run 19 (`runs/run19_strobe_skew.rst`): one
-`make signoff` from a clean checkout of commit `c86467d`, which built the
+Every figure below comes from run 21 (`runs/run21_spare_cells.rst`): one
+`make signoff` from a clean checkout of commit `a4f2177`, which built the
 layout from the sources, judged it with `signoff run` in `func` and
 `shift` at the slow, typical and fast corners, and ran the project's reports
 on the final database. The views, their check, the lane table, the pictures
@@ -45,42 +46,42 @@ and the integration figures were made from that build afterwards, without
 rebuilding it, by the scripts of the same commit. Figures of release 1.1
 (run 12) are given where the release changed them.
 
-| target | limit | measured (run 19) | source |
+| target | limit | measured (run 21; run 19 where marked) | source |
 |---|---|---|---|
-| power, typical corner, workload run | at most 60 mW | 47.91 mW: clock network 27.78, flops 14.24, logic 1.99, SRAMs 3.90 (release 1.1: 93.25 mW, of which 49.02, 38.35, 1.99, 3.90) | signoff |
-| setup, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | met: +0.163 ns inside the block, +0.132 ns at the write lane pins (`dq_oe[2]`); +0.157 ns typical, +0.164 ns fast | signoff |
-| hold, every corner and mode, ports included | met | +0.097 ns (`func`, fast; +0.101 ns at slow, `dm_out[0]` against its strobe); `shift` +0.063 ns (fast, `dq_in[29]`) | signoff |
-| write lanes against the 0.4 ns window at the pins | met | setup +0.132, hold +0.101 ns slow (release 1.1: +0.097, +0.074); +0.157, +0.195 typical; +0.164, +0.245 fast | signoff, lane report |
-| write lane spread, every corner | at most 0.8 ns | 0.174 to 0.184 ns slow (release 1.1: up to 0.211), 0.109 to 0.114 ns typical, 0.074 to 0.078 ns fast | lane report |
-| read capture (DQ valid 2.2 ns each side) | met at every corner | setup slack at least 1.519 ns slow (release 1.1: 1.481), hold at least 1.783 ns (1.778) | lane report |
+| power, typical corner, workload run | at most 60 mW | 47.91 mW: clock network 27.79, flops 14.24, logic 1.98, SRAMs 3.90 (release 1.1: 93.25 mW, of which 49.02, 38.35, 1.99, 3.90) | signoff |
+| setup, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | met: +0.107 ns slow (release 2.0: +0.132), +0.162 ns typical, +0.167 ns fast | signoff |
+| hold, every corner and mode, ports included | met | `func` +0.090 ns fast, +0.098 ns slow; `shift` +0.061 ns fast (release 2.0: +0.063) | signoff |
+| write lanes against the 0.4 ns window at the pins | met | setup +0.141, hold +0.098 ns slow (release 2.0: +0.132, +0.101); +0.162, +0.194 typical; +0.167, +0.244 fast | signoff, lane report |
+| write lane spread, every corner | at most 0.8 ns | 0.172 to 0.186 ns slow (release 2.0: 0.174 to 0.184), 0.108 to 0.115 ns typical, 0.074 to 0.078 ns fast | lane report |
+| read capture (DQ valid 2.2 ns each side) | met at every corner | setup slack at least 1.469 ns slow (release 2.0: 1.519), hold at least 1.696 ns (1.783) | lane report |
 | burst interval, all ranks loaded, each mix | at most 20 core cycles | 20 (reads, writes, mixed) | bench |
 | read return, port ready | at most 11 core cycles | 7 (bypass), 10 through the read-line SRAM | bench |
-| clk_core insertion delay, every flop and SRAM pin, behind the gates too | at most 2.7 ns | 2.454 ns slow, 1.116 ns fast (release 1.1: 1.936, 0.864) | clock report |
-| clk_core skew, the same sinks | at most 0.6 ns | 0.357 ns slow, 0.153 ns fast | clock report |
-| port registers against the mean clock arrival | 300 ps | 0.200 ns slow (clk_core) | signoff clocks |
-| dqs_in tree skew | at most 0.5 ns | at most 0.023 ns slow (release 1.1: 0.030), 0.023 ns fast (release 1.1: 0.022) | clock report |
+| clk_core insertion delay, every flop and SRAM pin, behind the gates too | at most 2.7 ns | 2.448 ns slow, 1.105 ns fast (release 2.0: 2.454, 1.116) | clock report |
+| clk_core skew, the same sinks | at most 0.6 ns | 0.348 ns slow, 0.138 ns fast | clock report |
+| port registers against the mean clock arrival | 300 ps | 0.187 ns slow (clk_core) | signoff clocks |
+| dqs_in tree skew | at most 0.5 ns | at most 0.029 ns slow (release 2.0: 0.023), 0.023 ns fast (release 2.0: 0.023) | clock report |
 | command, address, CS, CKE | valid 10 ns each side of ck_out | met at every corner | signoff |
-| requestor ports | 3.3 ns in and out | met; worst input 0.218 ns of setup slack at slow | signoff |
+| requestor ports | 3.3 ns in and out | met (run 19: worst input 0.218 ns of setup slack at slow) | signoff |
 | register port | 20 ns in and out | met | signoff |
 | outline | die at most 3,022,100 um2 | 2120.64 x 1425.06 um (3,022,039 um2), frozen | signoff goals |
-| utilization | 53% at the start | 52.1% at the floorplan, 58.4% routed | floorplan log, signoff |
-| static IR drop | 3% per rail | 0.087% (1.04 mV), supplies on the TopMetal1 pins | signoff |
-| slew, capacitance, fanout | Liberty limits | met: worst slew 0.471 ns at an SRAM `A_DIN` (limit 0.595), capacitance 54.8 fF (limit 64), fanout 8 (limit 8) | signoff |
-| clock slew | 150 ps | 72.9 ps (release 1.1: 34.3; each gate drives the root of its tree) | signoff |
+| utilization | 53% at the start | 52.1% at the floorplan (run 19), 55.6% placed with the spares, 60.3% routed | floorplan log, signoff |
+| static IR drop | 3% per rail | 0.092% (1.10 mV), supplies on the TopMetal1 pins | signoff |
+| slew, capacitance, fanout | Liberty limits | met (figures of run 19: worst slew 0.471 ns at an SRAM `A_DIN`, limit 0.595; capacitance 54.8 fF, limit 64; fanout 8, limit 8) | signoff |
+| clock slew | 150 ps | 76.8 ps (release 2.0: 72.9) | signoff |
 | DRC, LVS, antennas, routing | clean | clean (the kit's extra rules and density not run) | signoff |
-| size | about 31,000 cells (estimate corrected in the specification) | 38,340 synthesized, 50,000 routed (release 1.1: 41,323 and 51,678) | signoff |
+| size | about 31,000 cells (estimate corrected in the specification) | 38,340 synthesized, 54,520 routed with 4,560 spare cells (release 2.0: 50,000) | signoff |
 | coverage | 90% of lines and branches | 100% of lines, 98.5% of branches | signoff |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | signoff |
 | timing models against sign-off, every port check with an arc, three corners | at most 10 ps optimistic | none above sign-off over 5,382 port checks (release 1.1's models: 0.206 ns, run 13) | views check |
 
-Lane windows and capture at each corner, from the lane report on run 19's
+Lane windows and capture at each corner, from the lane report on run 21's
 final database (the full table is in the integration notes):
 
 | corner | launch spread (ns) | window setup slack (ns) | window hold slack (ns) | capture setup slack (ns) | capture hold slack (ns) |
 |---|---|---|---|---|---|
-| slow | 0.174 to 0.184 | 0.132 | 0.101 | 1.519 | 1.783 |
-| typical | 0.109 to 0.114 | 0.157 | 0.195 | 1.732 | 1.913 |
-| fast | 0.074 to 0.078 | 0.164 | 0.245 | 1.845 | 1.986 |
+| slow | 0.172 to 0.186 | 0.141 | 0.098 | 1.469 | 1.696 |
+| typical | 0.108 to 0.115 | 0.162 | 0.194 | 1.701 | 1.856 |
+| fast | 0.074 to 0.078 | 0.167 | 0.244 | 1.829 | 1.953 |
 
 Each figure is the worst over the five lanes; the launch spread has the
 designed quarter-cycle offset of DQS removed.
@@ -122,10 +123,11 @@ Closed:
   the strobe trees' latest inverter clones sized up while the skew falls),
   and routing again only the nets that it changed. Each stage is
   saved and rerun only when the content of its inputs changes.
-- Run 19, one `make signoff` from a clean checkout: **SIGNOFF PASS** and
-  none pending, at 47.91 mW. The clock and lane reports, the scan flush of
-  all 14 chains and the reset check pass on its database, and each fails on
-  its fault case; the whole `make signoff` target ended without error.
+- Run 21 (release 2.1; run 19 for release 2.0), one `make signoff` from a
+  clean checkout: **SIGNOFF PASS** and none pending, at 47.91 mW. The clock
+  and lane reports, the scan flush of all 14 chains and the reset check pass
+  on its database, and each fails on its fault case; the whole `make
+  signoff` target ended without error.
   Afterwards `signoff run --release` on the same build, in the project,
   passed 30 checks, lock among them, with its record equal to
   `runs/signoff.csv`.
@@ -153,25 +155,50 @@ Closed:
   and figures; their databases differ only in the stored paths of the RTL
   files). DR-7: global route with no overflow (`runs/congestion.png`) and the
   crossings per macro row (run 19).
+- Release 2.1: 285 spare clusters placed by `flow/spare_cells.tcl` where
+  the logic is, held by the floorplan check (kinds, ties, open outputs,
+  fixed and kept, clear of the lane cones, distance), which fails on a
+  removed cluster and on a floating input. The scan flush counts the spare
+  flops apart, and the integration notes list every cluster.
+- R4-10: `make lockstep` runs release 1.1's ungated RTL beside the gated RTL
+  under each of the twelve testbench runs and compares every output port in
+  every cycle: no mismatch over 440,169 `clk_core` and 80,025 `clk_reg`
+  cycles; its fault case (the configuration gate without `write_emrs`) fails
+  with 43 mismatches.
 - Own checks, each seen to fail on its fault case: reset check, elaboration
   stop, floorplan and frozen outline, scan flush, clock and lane reports,
   view read-back (layout and timing models) and integration figures.
 
 Open (nothing is on the pending list):
 - Release 2.0's target of strobe trees at least as good as release 1.1's
-  is missed by 1 ps at the fast corner: lane 3's skew is 0.023 ns against
-  release 1.1's worst of 0.022 ns (slow: 0.023 against 0.030 ns). The ECO's
-  strobe step weighs the slow corner only (run 19 record).
-- The write lanes meet their window with 0.101 ns (hold) and 0.132 ns
+  is missed by 1 ps at the fast corner: the worst skew is 0.023 ns in
+  releases 2.0 and 2.1 against release 1.1's 0.022 ns. The ECO's strobe
+  step weighs the slow corner only (run 19 record).
+- The write lanes meet their window with 0.098 ns (hold) and 0.141 ns
   (setup) at the slow corner, the least margin in the block; the chip's
   routing from these pins to the pads must stay matched within each lane.
 - The read capture groups of lanes 0 and 1 lie 0.4 to 0.6 mm from their
   pins, placed by the global placer (R5-2); the plan had said they stay at
   their pins.
-- Three review cases of the gating have no run: the edge of `scan_enable`
-  against the gates' latches is left to a tester rule (R4-2), the reset check
-  does not see the latches' state (R4-1), and no cycle-by-cycle comparison of
-  gated and ungated RTL exists (R4-10). No capture cycle is checked.
+- Two review cases of the gating have no run: the edge of `scan_enable`
+  against the gates' latches is left to a tester rule (R4-2), and the reset
+  check does not see the latches' state (R4-1). No capture cycle is checked.
+- Release 2.1's read capture slack is 16 to 87 ps lower than release 2.0's
+  (worst: lane 0 hold 1.696 against 1.783 ns at slow), against the target of
+  every lane figure within 10 ps. The cause was not traced beyond the capture
+  groups of lanes 0 and 1, which sit away from their pins (run 21 record).
+- Release 2.1's strobe tree skew at slow is 0.029 ns against release 2.0's
+  0.023 ns, within the 10 ps allowed, and its setup slack fell from +0.132 to
+  +0.107 ns.
+- The spares' distance rule is checked on the placed design only, with
+  1.1 um to spare for the tie-high cells (98.9 um against 100 um); logic in
+  the macro channels is up to 140 um from a spare.
+- Release 2.2, the first metal-only ECO on release 2.1 (ECC_ADDRESS keeps the
+  first uncorrectable line), is not built: its RTL and testbench patches,
+  the patched copy, its resynthesis and its sign-off configuration are in
+  `eco/` and `signoff/kulan_ddrc_eco.toml`, and CI runs that configuration's
+  lock, design, bench, coverage and mutants on the patched copy. The layout
+  ECO script does not exist yet.
 - The models cannot credit the clock path that a lane's data and strobe
   share, so they read these windows 0.192 to 0.218 ns lower, negative at the
   slow corner, and the chip sets those arcs aside for the lane table. The
@@ -179,7 +206,7 @@ Open (nothing is on the pending list):
   their check arcs are single values.
 - The database checksums still differ between clones at different paths
   (stored RTL paths, run 14); the fix, which changes the databases, was not
-  taken into release 2.0.
+  taken into release 2.1.
 - `make model` runs with a time-out of 300 s per run, and two runs took up to
   295 s on a loaded machine.
 - The mutant that survives, which no test through the ports can tell from
