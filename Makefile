@@ -18,6 +18,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench -j 8
 
 include flow/flow.mk
+include eco/eco.mk
 include scripts/scan.mk
 include scripts/reports.mk
 -include model/model.mk
@@ -91,7 +92,7 @@ row-crossings:
 	    openroad -exit -no_splash -threads 4 scripts/row_crossings.tcl
 
 clean:
-	rm -rf build/flow build/signoff build/bench
+	rm -rf build/flow build/signoff build/bench build/eco
 
 # Elaboration must stop for a look-ahead window above one (design review R3-6)
 # and go through at one
