@@ -341,8 +341,9 @@ On a read the syndrome is the received check byte XOR the check byte computed
 from the received data. A zero syndrome is a clean beat. A syndrome equal to a
 column marks a single-bit error in that bit, which is corrected and counted in
 ``ECC_CORRECTED``. Any other syndrome is an uncorrectable error. It is counted
-in ``ECC_UNCORRECTED``, the word holding that beat is returned as received
-with ``rd_error`` high, and the line's address is stored in ``ECC_ADDRESS``.
+in ``ECC_UNCORRECTED`` and the word holding that beat is returned as received
+with ``rd_error`` high. The line's address goes to ``ECC_ADDRESS`` when that
+register holds no line yet (see Register port).
 
 ``rd_error`` on a word other than the last covers that word alone. On the word
 with ``rd_last`` it covers the whole line: it is high if any beat of the line
@@ -369,20 +370,39 @@ ever sees a parameter change in flight.
 number       name             access fields
 ============ ================ ====== ============================================================
 0x00         CONTROL          W      [0] INIT_START: write 1 to start the init sequence
-0x01         STATUS           R      [0] init_done, [1] init_busy, [2] queue parity error (sticky)
+0x01         STATUS           R      [0] init_done, [1] init_busy, [2] queue parity error (sticky),
+                                      [3] ECC_ADDRESS holds a line
 0x02         TIMING0          RW-I   see below
 0x03         TIMING1          RW-I   [15:0] tREFI, [31:16] INIT_WAIT
 0x04         GATE             RW-I   [4r+3:4r] GATE_OFFSET of rank r, 1 to 15
 0x05         EMRS             RW-I   [12:0] extended mode register value
 0x08         ECC_CORRECTED    R      [15:0] count of corrected beats, saturating
 0x09         ECC_UNCORRECTED  R      [15:0] count of uncorrectable beats, saturating
-0x0A         ECC_ADDRESS      R      [31:0] {4'b0, row, column, bank, rank, 5'b0} of the last uncorrectable line
+0x0A         ECC_ADDRESS      R      [31:0] {4'b0, row, column, bank, rank, 5'b0} of the first uncorrectable
+                                      line since the core reset or the last ERROR_CLEAR
 0x0B         STROBE_ERRORS    R      [15:0] count of realigned lines, saturating
-0x0C         ERROR_CLEAR      W      writing any value clears the three counters and STATUS[2]
+0x0C         ERROR_CLEAR      W      writing any value clears the three counters, STATUS[2] and STATUS[3]
 ============ ================ ====== ============================================================
 
 The ECC_ADDRESS layout is the request's byte address with bits [31:28] and
 [4:0] zero.
+
+ECC_ADDRESS keeps the first uncorrectable line. After the core reset
+(``rst_core_n``) or an ERROR_CLEAR write, STATUS[3] is 0 and the next
+uncorrectable line loads ECC_ADDRESS and sets STATUS[3]. Later uncorrectable
+lines are still counted in ECC_UNCORRECTED and flagged with ``rd_error``, but
+they leave ECC_ADDRESS alone until the next clear. As for the counters, a
+line that is counted in the same ``clk_core`` cycle as the clear is kept, so
+it loads ECC_ADDRESS and sets STATUS[3] after the clear. The register reset
+(``rst_reg_n``) alone clears neither.
+
+A failing device tends to give a run of bad lines, and the first of them is
+the one that locates the fault. The error handler should read STATUS, take
+ECC_ADDRESS only when STATUS[3] is 1, and then write ERROR_CLEAR to arm the
+capture again. Up to release 2.1 every uncorrectable line overwrote
+ECC_ADDRESS and STATUS[3] read 0. A handler written for those releases still
+works, but it now reads the first bad line since its last clear instead of
+the last one.
 
 TIMING0 fields, all in tCK:
 

@@ -419,7 +419,8 @@ covers exactly twelve data bits, so the eight XOR trees are equal and every
 bit of lane 4 carries information. (The first 32 weight-three bytes in
 numeric order would leave check bit 7 constant.) The encoder and decoder each take one cycle. A
 single-bit error is corrected and counted. A double error is counted, flagged
-on its word and on the line's last word, and its line address is kept.
+on its word and on the line's last word, and the address of the first such
+line since the core reset or the last clear is kept (Register port).
 
 Register port
 -------------
@@ -432,6 +433,17 @@ the read data and raises an acknowledge that crosses back the same way. The
 requester side raises ``reg_ack`` when it sees it. Both handshakes are
 four-phase, so each side returns to idle on its own, and either reset alone
 leaves the other side consistent.
+
+From release 2.2 the ECC address register keeps the first uncorrectable line
+after the core reset or the last ERROR_CLEAR, and a flag, ``ecc_address_held``
+(STATUS[3]), says that it holds one. The ECC decoder gives a line's count one
+cycle before its address. The register loads when the address arrives with
+the flag clear and no clear written in that cycle. The flag is set by the
+address and cleared by ERROR_CLEAR. A line counted in the clear's own cycle
+arrives one cycle later, so it is kept, as the counters keep it, while the
+address of a line counted just before the clear is dropped with its count.
+Release 2.2 makes this change in metal on release 2.1's layout (Register port
+ECO).
 
 Resets by domain
 ----------------
@@ -949,6 +961,79 @@ floating. The scan flush counts the spare flops apart, each with its clock
 on a tie-low, and still fails on any other flop off the chains. The unit
 table lists the spares of the placed design apart from the function, and
 "Integration notes", section Spare cells, lists each cluster.
+
+Register port ECO
+-----------------
+
+Release 2.2 makes the register port change of section Register port in metal
+on release 2.1's layout. Every cell stays where it was, fill included, and
+only the nets of the change get new wires. The RTL change and its test are
+patches in ``eco/``, which ``make`` applies to a copy of the sources under
+``build/eco/source``, so release 2.1's sources stay as they are and still
+build its layout.
+
+Mapping
+~~~~~~~
+
+The new logic needs one flop and four gates. With ``held`` the flag, ``valid``
+the ECC address strobe and ``clear`` the ERROR_CLEAR write, the patched RTL
+gives:
+
+==================== ============================== ==============================
+signal               function                       spares
+==================== ============================== ==============================
+``held`` next state  ``~clear & (valid | held)``    ``o21ai_1`` then ``inv_1``
+clock gate enable    ``valid & ~held & ~clear``     ``nor2_1`` of the ``o21ai_1``
+                                                    output and ``held``
+read value bit 3     ``held`` when STATUS is read   ``mux2_1`` on the old bit 3
+``held``             register with core reset       ``sdfrbpq_1``
+==================== ============================== ==============================
+
+The NOR2 reuses the O21AI's output, which is ``~(~clear & (valid | held))``,
+so the enable costs one gate. The netlist already has ``~clear`` for the
+parity sticky bit, and the STATUS decode for STATUS[2], and old read value
+bit 3 is 0 for STATUS, so the mux needs no new decode. Each spare comes from
+the cluster nearest the cell that it joins: the flop, the O21AI and the
+inverter from the one by the parity sticky flop, the NOR2 from the one by the
+ECC address clock gate, and the mux from the one by ``read_data[3]``.
+
+The flop takes the parity sticky flop's ``clk_core`` leaf, which has room
+under the fanout limit of eight. Reset, scan enable and ``~clear`` each come
+from the net of their buffer tree nearest the new load that has such room.
+In the chain, the flop goes between the parity sticky flop and the flop that
+followed it, so the scan flush covers it. ``flow/register_eco_edit.tcl``
+finds every one of these objects by query and stops when the netlist does
+not have the expected structure.
+
+Routing
+~~~~~~~
+
+The router rips up and reroutes neighbouring nets, even those marked fixed.
+So ``flow/register_eco_route.tcl`` reads release 2.1's DEF into a scratch
+database, makes the change there, turns the wires of every other net into
+special wiring, which the router only avoids, and routes the changed nets
+alone on Metal2 to Metal5. ``flow/register_eco_splice.tcl`` then makes the
+same change on release 2.1's database and copies the new wires into it, path
+by path, checking each copy shape by shape. Every other wire, the supply grid
+and the top metals are left as they are. The stock final report and
+stream-out then run on the result as the ``register_eco`` variant.
+
+Checks
+~~~~~~
+
+The ECO has a sign-off configuration of its own, with the same locked
+limits. Its design is the patched copy, equivalence holds the layout to the
+patched RTL's own synthesis, and its frozen table takes release 2.1's final
+database as the start, with the base layers, pins, pin order, outline and
+ports kept and the layers from TopVia1 up held. Its goals allow no cell to
+be added, removed, moved or resized and at most 40 nets to be routed again.
+``make register-eco-wiring`` compares the wiring with release 2.1's shape by
+shape: every supply shape, and the wire of every net outside the change, and
+it lists the layers that the change uses. It fails on a layout with one
+supply shape taken away. The lane and clock reports of the ECO layout must
+give every lane figure and every strobe tree skew within 2 ps of release
+2.1's. The scan flush runs on its netlist, and the reset check on the
+patched RTL.
 
 Timing modes
 ------------

@@ -53,3 +53,87 @@ $(PATCHED_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/patched_synth.sha
 	test -s $@
 
 include eco/eco_bench.mk
+
+# Layout of the register port ECO: release 2.1's final database with the
+# change made from spare cells and only the changed nets routed again, as the
+# register_eco variant. The route step works on a scratch copy read from
+# release 2.1's DEF, with every other net held as special wiring; the splice
+# step copies the new wires into release 2.1's database. The stock final
+# report and stream-out then run on the result.
+REGISTER_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/kulan_ddrc/register_eco
+REGISTER_ECO_ORFS = $(ORFS) FLOW_VARIANT=register_eco
+REGISTER_ECO_INPUTS = flow/register_eco_edit.tcl flow/register_eco_route.tcl flow/register_eco_splice.tcl
+REGISTER_ECO_STEP = $(REGISTER_ECO_ORFS) NUM_CORES=8 ECO_DEF=$(ECO_RESULTS)/6_final.def \
+  ECO_START=$(ECO_RESULTS)/6_final.odb ECO_SDC=$(ECO_RESULTS)/6_final.sdc \
+  ECO_SCRATCH=$(REGISTER_ECO_RESULTS)/register_eco_scratch.odb ECO_NETS=$(REGISTER_ECO_RESULTS)/register_eco_nets.txt \
+  ECO_OUTPUT=$(REGISTER_ECO_RESULTS)/6_1_fill.odb
+
+.PHONY: register-eco
+
+register-eco: $(REGISTER_ECO_RESULTS)/6_final.gds
+
+$(ECO_STAMPS)/register_eco.sha: FORCE
+	@scripts/stamp $@ $(REGISTER_ECO_INPUTS)
+
+$(REGISTER_ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds $(ECO_STAMPS)/register_eco.sha
+	rm -rf $(REGISTER_ECO_RESULTS)
+	mkdir -p $(REGISTER_ECO_RESULTS)
+	$(REGISTER_ECO_STEP) RUN_SCRIPT=$(CURDIR)/flow/register_eco_route.tcl RUN_LOG_NAME_STEM=6_0_register_eco_route run
+	$(REGISTER_ECO_STEP) RUN_SCRIPT=$(CURDIR)/flow/register_eco_splice.tcl RUN_LOG_NAME_STEM=6_0_register_eco_splice run
+	test -f $@
+	cp $(REGISTER_ECO_RESULTS)/6_1_fill.sdc $(REGISTER_ECO_RESULTS)/6_final.sdc
+
+$(REGISTER_ECO_RESULTS)/6_final.odb: $(REGISTER_ECO_RESULTS)/6_1_fill.odb
+	$(REGISTER_ECO_ORFS) do-6_report
+
+$(REGISTER_ECO_RESULTS)/6_final.gds: $(REGISTER_ECO_RESULTS)/6_final.odb
+	$(REGISTER_ECO_ORFS) do-gds
+
+# Checks of the ECO layout beside release 2.1's: clock and lane reports of its
+# database, the scan flush through every chain, the reset check on the patched
+# RTL, and every lane figure and strobe tree skew within 2 ps of release 2.1's
+# reports (build/reports, which scripts/signoff.sh writes first)
+REGISTER_ECO_REPORTS = build/reports/register_eco
+REGISTER_ECO_DB = $(REGISTER_ECO_RESULTS)/6_final.odb
+REPORT_COMPARE = python3 scripts/report_compare.py --base build/reports --other $(REGISTER_ECO_REPORTS)
+
+.PHONY: register-eco-checks register-eco-compare register-eco-compare-fault
+
+register-eco-checks:
+	$(MAKE) --no-print-directory clock-report lane-report REPORT_DB=$(REGISTER_ECO_DB) REPORT_DIR=$(REGISTER_ECO_REPORTS)
+	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(REGISTER_ECO_DB)
+	RESET_X_RTL=$(ECO_SOURCE)/rtl scripts/reset_x.sh
+	$(MAKE) --no-print-directory register-eco-compare
+
+register-eco-compare:
+	$(REPORT_COMPARE) --report lane_report --corners slow typ fast --tolerance 0.002
+	$(REPORT_COMPARE) --report clock_report --corners slow fast --names 'dqs_in_[0-9]+_skew_ns' --tolerance 0.002
+
+# The comparison must fail on release 2.1's lane report against its fault case
+# (four delay cells on lane 2's dq_out[17])
+register-eco-compare-fault:
+	! python3 scripts/report_compare.py --base build/reports --other build/reports --report lane_report \
+	    --other-report lane_report_fault --corners slow typ fast > build/reports/compare_fault.txt 2>&1
+	cat build/reports/compare_fault.txt
+	grep -q '^DIFFERS  lane_2_launch_spread_ns slow ' build/reports/compare_fault.txt
+	grep -q '^COMPARE FAIL: ' build/reports/compare_fault.txt
+
+# The ECO layout's wiring against release 2.1's: every supply shape and every
+# net outside the change as it was, and the mask layers that the change uses.
+# The comparison must fail on a layout with one supply shape taken away.
+ECO_COMPARE = env COMPARE_START=$(ECO_RESULTS)/6_final.odb COMPARE_ECO=$(REGISTER_ECO_DB) \
+  COMPARE_NETS=$(REGISTER_ECO_RESULTS)/register_eco_nets.txt openroad -exit -no_splash -threads 4 scripts/eco_compare.tcl
+
+.PHONY: register-eco-wiring register-eco-wiring-fault
+
+register-eco-wiring:
+	mkdir -p $(REGISTER_ECO_REPORTS)
+	$(ECO_COMPARE) > $(REGISTER_ECO_REPORTS)/wiring.txt 2>&1; status=$$?; \
+	    grep -E '^(GRID|HELD|REMOVED|CHANGED|MASKS|MISS|ECO COMPARE|FAULT) ' $(REGISTER_ECO_REPORTS)/wiring.txt; exit $$status
+
+register-eco-wiring-fault:
+	mkdir -p $(REGISTER_ECO_REPORTS)
+	! COMPARE_FAULT=tests/cases/eco_bad/grid_shape_removed.tcl $(ECO_COMPARE) > $(REGISTER_ECO_REPORTS)/wiring_fault.txt 2>&1
+	grep -E '^(MISS|ECO COMPARE)' $(REGISTER_ECO_REPORTS)/wiring_fault.txt
+	grep -q '^MISS supply net VDD: ' $(REGISTER_ECO_REPORTS)/wiring_fault.txt
+	grep -q '^ECO COMPARE FAIL (1 misses)$$' $(REGISTER_ECO_REPORTS)/wiring_fault.txt

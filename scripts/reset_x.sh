@@ -1,12 +1,13 @@
 #!/bin/sh
 # Four-state reset check in Icarus. With a patch file as argument, the RTL is
-# patched in a copy first, and the check must then fail.
+# patched in a copy first, and the check must then fail. RESET_X_RTL names
+# another RTL folder with the same files (the register port ECO's patched copy).
 set -eu
 root=$(pwd)
 out=build/reset_x
 rm -rf "$out"
 mkdir -p "$out"
-cp -r rtl "$out/rtl"
+cp -r "${RESET_X_RTL:-rtl}" "$out/rtl"
 if [ $# -gt 0 ]; then
     patch -d "$out" -p1 < "$1" > /dev/null
 fi

@@ -67,5 +67,31 @@ for {set index 0} {$index < [llength $rows]} {incr index 4} {
     puts $channel [line $fields $widths]
 }
 puts $channel [rule $widths]
+
+# Spares that an ECO has taken into use
+set used {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+            && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            lappend used [list [$inst getName] [[$inst getMaster] getName] [[$iterm getNet] getName]]
+        }
+    }
+}
+if {$used ne {}} {
+    puts $channel ""
+    puts $channel "Spares in use:"
+    puts $channel ""
+    puts $channel "======================== ====================== ============================"
+    puts $channel "cell                     kind                   output net"
+    puts $channel "======================== ====================== ============================"
+    foreach row [lsort -index 0 $used] {
+        puts $channel [format "%-24s %-22s %s" {*}[lmap field $row {string cat ``$field``}]]
+    }
+    puts $channel "======================== ====================== ============================"
+}
 close $channel
 puts "SPARE LIST: [dict size $clusters] clusters written to $::env(SPARE_RST)"
