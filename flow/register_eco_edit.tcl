@@ -226,32 +226,38 @@ proc register_eco_edit {block} {
     }
     set status [lindex $status 0]
 
-    # The scan flop that follows the parity sticky flop in its chain: its SCD
-    # is the parity sticky flop's Q, directly or through buffers and delay cells
+    # Chain: the new flop goes right behind the parity sticky flop, ahead of
+    # any hold delay cells on the way to the next flop's SCD, so that the
+    # delay still sits in front of the flop on the later leaf. The pin where
+    # that way leaves the Q net moves to the new flop's Q.
     set successor {}
-    set net $sticky_q
-    set frontier [list $sticky_q]
-    while {$frontier ne {}} {
-        set net [lindex $frontier 0]
-        set frontier [lrange $frontier 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
+    foreach start [$sticky_q getITerms] {
+        if {![$start isInputSignal]} {
+            continue
+        }
+        set iterm $start
+        while {[[$iterm getMTerm] getName] ne "SCD"} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                lappend successor $iterm
-            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-                lappend frontier [eco_net_of $inst X]
+            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+                break
             }
+            set next [[eco_net_of $inst X] getITerms]
+            set loads [lsearch -all -inline -not [lmap item $next {expr {[$item isInputSignal] ? $item : {}}}] {}]
+            if {[llength $loads] != 1} {
+                break
+            }
+            set iterm [lindex $loads 0]
+        }
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend successor $start
         }
     }
     if {[llength $successor] != 1} {
-        eco_fail "[llength $successor] scan inputs follow the parity sticky flop, not one"
+        eco_fail "[llength $successor] scan paths leave the parity sticky flop's Q, not one"
     }
     set successor [lindex $successor 0]
-    set chain [$successor getNet]
+    set chain $sticky_q
 
     # Clock: the parity sticky flop's leaf, an ungated clk_core net, must take
     # one more sink within the fanout limit of eight
@@ -352,7 +358,7 @@ proc register_eco_edit {block} {
     eco_connect $spare(flop) SCE $scan_enable
     eco_connect $spare(flop) SCD $chain
     eco_connect $spare(flop) Q $held
-    eco_connect [$successor getInst] SCD $held
+    eco_connect [$successor getInst] [[$successor getMTerm] getName] $held
 
     # ECC_ADDRESS loads only while nothing is held and no clear is written
     eco_connect $spare(nor2) A $new(eco_held_or)
