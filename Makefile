@@ -46,7 +46,7 @@ signoff: eco
 
 # Layout picture of the final database for the README (runs/layout.png)
 picture:
-	PICTURE_DB=$(ECO_RESULTS)/6_final.odb PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_splash -exit scripts/layout_picture.tcl
 
 # Cells and area per unit of the synthesized netlist, included by the specification,

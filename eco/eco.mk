@@ -137,3 +137,24 @@ register-eco-wiring-fault:
 	grep -E '^(MISS|ECO COMPARE)' $(REGISTER_ECO_REPORTS)/wiring_fault.txt
 	grep -q '^MISS supply net VDD: ' $(REGISTER_ECO_REPORTS)/wiring_fault.txt
 	grep -q '^ECO COMPARE FAIL (1 misses)$$' $(REGISTER_ECO_REPORTS)/wiring_fault.txt
+
+# Picture of the ECO's nets over the register port for its run record
+.PHONY: eco-picture
+eco-picture:
+	PICTURE_DB=$(REGISTER_ECO_DB) PICTURE_NETS=$(REGISTER_ECO_RESULTS)/register_eco_nets.txt \
+	    PICTURE_PNG=runs/register_eco.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash -exit scripts/eco_picture.tcl
+
+# Worst setup (slow) and hold (fast) slack on the pins of every changed net,
+# on release 2.1's layout and on the ECO's, for the run record
+.PHONY: eco-timing
+eco-timing:
+	mkdir -p $(REGISTER_ECO_REPORTS)
+	for corner in slow fast; do \
+	    for layout in eco register_eco; do \
+	        REPORT_DB=$(FLOW_WORK)/results/ihp-sg13g2/kulan_ddrc/$$layout/6_final.odb CORNER=$$corner \
+	            ECO_NETS=$(REGISTER_ECO_RESULTS)/register_eco_nets.txt \
+	            openroad -exit -no_splash -threads 4 scripts/eco_timing.tcl > $(REGISTER_ECO_REPORTS)/timing_$${layout}_$$corner.txt 2>&1 & \
+	    done; \
+	done; wait
+	grep -h -E '^(NET|ECO TIMING)' $(REGISTER_ECO_REPORTS)/timing_*.txt
