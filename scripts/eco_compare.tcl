@@ -118,16 +118,19 @@ foreach net [$start getNets] {
 }
 puts "HELD $held nets with their wires unchanged"
 
-# Changed nets and the mask layers that their old and new wires use
+# Changed nets and the mask layers where their shapes differ
 set masks {}
 foreach name $changed {
     set net [$block findNet $name]
     set old [$start findNet $name]
     set before [expr {$old eq "NULL" ? {} : [wire_shapes $old]}]
     set after [wire_shapes $net]
-    set layers [shape_layers [concat $before $after]]
+    set removed [lmap shape $before {expr {$shape in $after ? [continue] : $shape}}]
+    set added [lmap shape $after {expr {$shape in $before ? [continue] : $shape}}]
+    set layers [shape_layers [concat $removed $added]]
     lappend masks {*}$layers
-    puts [format "CHANGED %-40s %4d shapes before %4d after  %s" $name [llength $before] [llength $after] [join $layers " "]]
+    puts [format "CHANGED %-40s %4d shapes before %4d after, %4d removed %4d added  %s" $name [llength $before] \
+        [llength $after] [llength $removed] [llength $added] [join $layers " "]]
 }
 puts "MASKS [join [lsort -unique $masks] { }]"
 
