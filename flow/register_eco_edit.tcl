@@ -78,7 +78,7 @@ proc eco_distance {a b} {
     expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
-# Shapes of a routed wire: layer or via name, box, and a via's origin
+# Shapes of a routed wire: layer or via, box, and a via's origin
 proc eco_wire_shapes {wire} {
     set shapes {}
     set itr [odb::new_dbWirePathItr]
@@ -101,7 +101,52 @@ proc eco_wire_shapes {wire} {
         }
     }
     odb::delete_dbWirePathItr $itr
+
+    # The path iterator leaves out the patches (RECT codes), so they are
+    # decoded here, each an offset box from the last point on the current layer
+    set rects [eco_wire_rects $wire]
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    set layer {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        switch -- $op {
+            0 - 1 - 2 - 3 {
+                set layer [$decoder getLayer]
+            }
+            4 {
+                lassign [$decoder getPoint] x y
+            }
+            5 {
+                lassign [$decoder getPoint_ext] x y
+            }
+            6 - 7 {
+                set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+                set layer [expr {[[$via getBottomLayer] getName] eq [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+            }
+            8 {
+                lassign [lindex $rects 0] x1 y1 x2 y2
+                set rects [lrange $rects 1 end]
+                lappend shapes [list $layer [expr {$x + min($x1, $x2)}] [expr {$y + min($y1, $y2)}] \
+                    [expr {$x + max($x1, $x2)}] [expr {$y + max($y1, $y2)}]]
+            }
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
     return $shapes
+}
+
+# Offsets of a wire's patches, from its own data: the decoder's getRect has
+# no Tcl binding. Each RECT code (14) holds the first offset and the three
+# operands after it hold the others.
+proc eco_wire_rects {wire} {
+    set rects {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) == 14} {
+            lappend rects [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+                [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+        }
+    }
+    return $rects
 }
 
 proc eco_loads_count {net} {

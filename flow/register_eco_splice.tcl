@@ -51,16 +51,7 @@ proc eco_copy_wire {source target} {
     $encoder begin $target
     set ids [dict create]
 
-    # The decoder's getRect has no Tcl binding, so the patches' offsets are
-    # read from the wire's own data: each RECT opcode (14) holds the first
-    # offset and the three operands after it hold the others
-    set rects {}
-    for {set index 0} {$index < [$source length]} {incr index} {
-        if {([$source getOpcode $index] & 0x1f) == 14} {
-            lappend rects [list [$source getData $index] [$source getData [expr {$index + 1}]] \
-                [$source getData [expr {$index + 2}]] [$source getData [expr {$index + 3}]]]
-        }
-    }
+    set rects [eco_wire_rects $source]
 
     while {1} {
         set op [$decoder next]

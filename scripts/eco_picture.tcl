@@ -33,12 +33,19 @@ set margin [expr {20 * $dbu}]
 set area [list [expr {($x1 - $margin) / $dbu}] [expr {($y1 - $margin) / $dbu}] \
     [expr {($x2 + $margin) / $dbu}] [expr {($y2 + $margin) / $dbu}]]
 
-# Supply straps hide the signal wiring, so they are taken out in memory
+# Supply straps and every other net's wires would hide the change, so they
+# are taken out in memory
+set shown [dict create]
+foreach name $names {
+    dict set shown $name 1
+}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         foreach wire [$net getSWires] {
             odb::dbSWire_destroy $wire
         }
+    } elseif {![dict exists $shown [$net getName]] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
 
