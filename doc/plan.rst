@@ -1035,6 +1035,11 @@ give every lane figure and every strobe tree skew within 2 ps of release
 2.1's. The scan flush runs on its netlist, and the reset check on the
 patched RTL.
 
+In run 23 the change took five spares and routed 19 nets again, with the
+wires of the other 51,361 nets and every supply shape unchanged. Every lane
+figure and strobe tree skew equalled release 2.1's, and both layouts passed
+sign-off (run 22 record).
+
 Timing modes
 ------------
 

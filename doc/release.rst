@@ -1,3 +1,89 @@
+Release 2.2
+===========
+
+Release 2.2 of kulan_ddrc is release 2.1's layout with one metal-only change
+to the register port. ECC_ADDRESS now keeps the first uncorrectable line
+after the core reset or the last ERROR_CLEAR, and the new STATUS[3] says that
+it holds one. Every cell of release 2.1 stays where it was, the fill too, and
+only the 19 nets of the change have new wires. The base layers, the pins, the
+abstract and the top metals are release 2.1's.
+
+Run 22, one ``make signoff`` on an empty build folder, built release 2.1
+again with the same sign-off figures as run 21. Its ECO layout failed on
+three Metal2 spacing errors, which the fix of commit ``b9ba566`` removed, and
+run 23 made the ECO layout again on run 22's build. The ``signoff`` command
+judged both layouts in ``func`` and ``shift`` at the slow, typical and fast
+corners: release 2.1 (run 22) and release 2.2 (run 23) each gave SIGNOFF PASS
+with nothing on the pending list. The views, their check, the lane table and
+the integration figures come from run 23's layout.
+
+The change
+----------
+
+A failing device tends to give a run of bad lines, and the handler needs the
+first one to locate the fault. Up to release 2.1 each uncorrectable line
+overwrote ECC_ADDRESS, so the handler read the last one and could not tell
+whether the register held a line since its last clear. Now the first line
+after the core reset or an ERROR_CLEAR loads ECC_ADDRESS and sets STATUS[3].
+Later lines are still counted in ECC_UNCORRECTED and flagged with
+``rd_error``, and ERROR_CLEAR clears STATUS[3] with STATUS[2] and the
+counters. A line counted in the clear's own cycle is kept, as the counters
+keep it. The register reset alone changes neither.
+
+Software should read STATUS, take ECC_ADDRESS only while STATUS[3] is 1, and
+write ERROR_CLEAR to capture the next fault. A handler written for release
+2.1 still works, but reads the first bad line since its last clear instead of
+the last one. "Interface of kulan_ddrc", section Register port, gives the
+register map.
+
+The layout
+----------
+
+The new logic is one flop and four gates, all spares of release 2.1:
+
+====================== ============ =============================================
+spare                  kind         use
+====================== ============ =============================================
+``spare_105_flop_0``   sdfrbpq_1    the flag, on a ``clk_core`` leaf, the core
+                                    reset and scan chain 2
+``spare_105_o21ai_0``  o21ai_1      ``~(~clear & (valid | held))``
+``spare_105_inv_0``    inv_1        the flag's next state
+``spare_100_nor2_1``   nor2_1       enable of the ECC address clock gate
+``spare_108_mux2_0``   mux2_1       STATUS[3] on read value bit 3
+====================== ============ =============================================
+
+No cell was added, removed, moved or resized, and 19 nets were routed again:
+the five new ones, eight that gained or lost a pin, and six tie nets of the
+three clusters. The other 51,361 nets and every supply shape are unchanged.
+The change needs new Metal1 to Metal5 and Via1 to Via4 masks. TopVia1 and
+above, the base layers, the pins and the outline are release 2.1's. The
+specification gives the method in section Register port ECO, and the run 22
+record the nets and layers.
+
+Against release 2.1:
+
+=============================== ============ ============
+figure                          release 2.1  release 2.2
+=============================== ============ ============
+power, workload run (mW)        47.91        47.91
+setup slack, slow (ns)          +0.107       +0.107
+hold slack, every mode (ns)     +0.061       +0.061
+clk_core insertion, slow (ns)   2.448        2.448
+clk_core skew, slow (ns)        0.348        0.347
+=============================== ============ ============
+
+Every lane figure and strobe tree skew of the lane and clock reports is
+equal to release 2.1's at every corner. The chain that takes the flag is 899
+flops long, and the scan flush passes through all 14 chains.
+
+For the chip
+------------
+
+The chip takes the netlist, the SPEF of each corner, the GDS and the timing
+models of release 2.2 again. The pins, the outline and the supply grid are
+unchanged, so the LEF and the floorplan stay valid. The netlist view now has
+five spares in use, which the integration notes list.
+
 Release 2.1
 ===========
 

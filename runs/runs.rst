@@ -221,3 +221,13 @@ is the core. Overflow and DRC are blank where the stage was not reached.
      - 0
      - 2.95
      - 54,520 routed
+   * - :doc:`run22_register_eco`
+     - release 2.1 rebuilt, then the register port ECO (runs 22 and 23), commit ``b9ba566``
+     - SIGNOFF PASS for release 2.1 (run 22) and release 2.2 (run 23), 19 nets rerouted, no cell changed
+     - +0.107
+     - 0
+     - 0.061
+     - 0
+     - 0
+     - 2.95
+     - 54,520 routed

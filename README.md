@@ -10,23 +10,35 @@ on a fifth lane, and each lane captures its read data on a gated strobe. The
 block is one flat level, `kulan_ddrc`, with eight `RM_IHPSG13_2P_256x32_c2_bm_bist`
 SRAMs.
 
-![Placement of kulan_ddrc, run 21: the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine and its taps, the clock gates as white dots, the five lane clock roots, and the spare clusters as crosses](runs/placement.png)
+![Placement of kulan_ddrc, run 23 (release 2.2): the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine and its taps, the clock gates as white dots, the five lane clock roots, and the spare clusters as crosses](runs/placement.png)
 
-**Release 2.1, signed off.** Release 2.1 adds 285 clusters of spare cells
-(4,560 cells, 56,364 um2) to the layout of release 2.0, so that a functional
-fix costs only metal and via masks. The RTL, testbench and constraints are
-those of release 2.0. Run 21, one `make signoff` from a clean checkout of
-commit `a4f2177`, gives **SIGNOFF PASS**: every check passes in `func` and
-`shift` at the slow, typical and fast corners, and none is pending. The
-power on the workload run stays at **47.91 mW**. Setup is met with +0.107 ns,
-hold with +0.061 ns. The clock and lane reports, the scan flush of all 14
-chains and the reset check pass on the same database. The write lane figures
-and strobe skews are within 10 ps of release 2.0's, but the read capture
-slack is 16 to 87 ps lower (see Open). The gated RTL ran in lockstep with
-release 1.1's ungated RTL under all twelve testbench runs with no mismatch
-(`make lockstep`, review row R4-10). The release note (`doc/release.rst`)
-gives the spares apart from the function and the figures against release
-2.0.
+**Release 2.2, signed off.** Release 2.2 is release 2.1's layout with one
+metal-only change: `ECC_ADDRESS` keeps the first uncorrectable line after
+the core reset or the last `ERROR_CLEAR`, and the new `STATUS[3]` says that
+it holds one ("Interface of kulan_ddrc", section Register port). The new
+flag and its logic are five of release 2.1's spare cells, joined by metal:
+no cell was added, removed, moved or resized, and only the 19 nets of the
+change were routed again (`make register-eco`). Run 22, one `make signoff`
+on an empty build folder, rebuilt release 2.1 with the same figures as run
+21 and gave **SIGNOFF PASS** for it; its ECO layout failed on three Metal2
+spacing errors, fixed in commit `b9ba566`, and run 23 made the ECO layout
+again on that build. Its own sign-off configuration
+(`signoff/kulan_ddrc_eco.toml`) gives **SIGNOFF PASS** in `func` and `shift`
+at every corner, with the frozen check against release 2.1 passing, nothing
+pending, and the same power (47.91 mW), slack, clock and lane figures as
+release 2.1. The patched RTL and testbench are patches in `eco/`, applied to
+a copy under `build/`, and the locked testbench still passes on release
+2.1. The release note (`doc/release.rst`) and the run record
+(`runs/run22_register_eco.rst`) give the spares, nets and masks.
+
+![Release 2.2's change, run 23: the register port with only the changed nets' wires, the flag's flop cluster at the left, the clock gate's NOR2 in the middle and the read mux at the right](runs/register_eco.png)
+
+Release 2.1 (runs 21 and 22, commit `a4f2177` and `5df3f31`) added 285
+clusters of spare cells (4,560 cells, 56,364 um2) to the layout of release
+2.0, so that a functional fix costs only metal and via masks. Its RTL,
+testbench and constraints are those of release 2.0. The gated RTL ran in
+lockstep with release 1.1's ungated RTL under all twelve testbench runs with
+no mismatch (`make lockstep`, review row R4-10).
 
 Release 2.0 (run 19, commit `c86467d`) gates the clock of 4,790 of the 7,180
 `clk_core` flops through 101 clock gates, which took the power from 93.25 mW
@@ -41,10 +53,13 @@ Every figure below comes from run 21 (`runs/run21_spare_cells.rst`): one
 `make signoff` from a clean checkout of commit `a4f2177`, which built the
 layout from the sources, judged it with `signoff run` in `func` and
 `shift` at the slow, typical and fast corners, and ran the project's reports
-on the final database. The views, their check, the lane table, the pictures
-and the integration figures were made from that build afterwards, without
-rebuilding it, by the scripts of the same commit. Figures of release 1.1
-(run 12) are given where the release changed them.
+on the final database. Run 22 rebuilt it on commit `5df3f31` with every
+recorded sign-off figure equal, and release 2.2 (run 23) has the same
+figures at the precision shown here, except clk_core skew at slow (0.347 ns) and the mutants of its patched RTL (29 of 30, 19 of 20).
+The views, their check, the lane table and the integration figures were
+made from run 23's layout afterwards, without rebuilding it, by the scripts
+of the commit that added them to the documents. Figures of release 1.1 (run 12) are given where the
+release changed them.
 
 | target | limit | measured (run 21; run 19 where marked) | source |
 |---|---|---|---|
@@ -130,7 +145,8 @@ Closed:
   signoff` target ended without error.
   Afterwards `signoff run --release` on the same build, in the project,
   passed 30 checks, lock among them, with its record equal to
-  `runs/signoff.csv`.
+  `runs/signoff.csv`. Run 22 (commit `5df3f31`, empty build folder) gave
+  release 2.1 again with every recorded figure equal.
 - The write lanes against release 1.1 (rows R5 of the review table): run 16
   had left lane 2's cells where legalization pushed them (hold window 0.049
   ns, spread 0.239 ns at slow). With the cells fixed beside their pins (run
@@ -142,14 +158,15 @@ Closed:
   the balance step, gate taps of at most eight gates and an ungated
   `lane_pair` brought them to 2.543 and 0.188 ns, with the power estimated
   there at about 48 mW.
-- Hand-off views of run 19 (`make views`) read back by `make views-check`,
-  which passes: the layout part, the netlist with its SPEF and the flat
-  constraints of each corner equal to sign-off's worst slack in both modes,
-  and no port check of the late and early models above sign-off's figure.
-  The integration notes say what the chip adds to the models and how it
-  takes the write lanes from the lane table. Lane table and the integration
-  notes' clock, port, model and power tables generated from run 19 and its
-  views.
+- Hand-off views of run 23, the release 2.2 layout (`make views`), read back
+  by `make views-check`, which passes: the layout part, the netlist with its
+  SPEF and the flat constraints of each corner equal to sign-off's worst
+  slack in both modes, and no port check of the late and early models above
+  sign-off's figure; both fault cases fail as they must. The integration
+  notes say what the chip adds to the models, how it takes the write lanes
+  from the lane table, and what it takes again for release 2.2. Lane table,
+  spare list and the integration notes' clock, port, model and power tables
+  generated from run 23 and its views.
 - Release 1.2's timing models (run 13) and the repeat test of the build
   (run 14: two clones at different paths give the same netlist, placement
   and figures; their databases differ only in the stored paths of the RTL
@@ -160,6 +177,18 @@ Closed:
   fixed and kept, clear of the lane cones, distance), which fails on a
   removed cluster and on a floating input. The scan flush counts the spare
   flops apart, and the integration notes list every cluster.
+- Release 2.2 (runs 22 and 23): the register port ECO on release 2.1's
+  final database, from five spares, routed on a scratch copy with every
+  other net held and spliced into the database, 19 nets changed. Its
+  sign-off passes with the frozen check (base layers, pins, pin order,
+  outline, ports, TopVia1 to TopMetal2) and its goals (no cell changed, at
+  most 40 nets rerouted). `make register-eco-wiring` finds every supply
+  shape and the other 51,361 nets' wires unchanged and fails on a removed
+  supply shape; `make register-eco-compare` finds all 45 lane figures and 10
+  strobe skews equal to release 2.1's and fails on the lane fault case. The
+  scan flush passes through all 14 chains with the new flop, the reset
+  check passes on the patched RTL, and CI runs the ECO configuration's
+  lock, design, bench, coverage and mutants on the patched copy.
 - R4-10: `make lockstep` runs release 1.1's ungated RTL beside the gated RTL
   under each of the twelve testbench runs and compares every output port in
   every cycle: no mismatch over 440,169 `clk_core` and 80,025 `clk_reg`
@@ -193,12 +222,17 @@ Open (nothing is on the pending list):
 - The spares' distance rule is checked on the placed design only, with
   1.1 um to spare for the tie-high cells (98.9 um against 100 um); logic in
   the macro channels is up to 140 um from a spare.
-- Release 2.2, the first metal-only ECO on release 2.1 (ECC_ADDRESS keeps the
-  first uncorrectable line), is not built: its RTL and testbench patches,
-  the patched copy, its resynthesis and its sign-off configuration are in
-  `eco/` and `signoff/kulan_ddrc_eco.toml`, and CI runs that configuration's
-  lock, design, bench, coverage and mutants on the patched copy. The layout
-  ECO script does not exist yet.
+- Release 2.2's ECO layout is run 23's, made by the ECO stages on run 22's
+  build after a fix; a clean `make signoff` of the final commit, which
+  builds both releases in one piece, was not run. The change needs new
+  Metal1 to Metal5 and Via1 to Via4 masks; routing it on fewer layers was not
+  tried (run 22 record).
+- The mutant draw of release 2.2's patched RTL leaves `read_control.v:138`
+  (`u_read.pair` never reset) alive, as release 1.1's draw did; the locked
+  testbench cannot take a test for it.
+- The views of release 2.1 were not built again beside release 2.2's, so
+  which view files the ECO changed was not checked file by file; the chip
+  is told to take the netlist, SPEF, GDS and models again.
 - The models cannot credit the clock path that a lane's data and strobe
   share, so they read these windows 0.192 to 0.218 ns lower, negative at the
   slow corner, and the chip sets those arcs aside for the lane table. The
@@ -223,6 +257,7 @@ Open (nothing is on the pending list):
 |---|---|
 | `rtl/` | Verilog, one module per file; top `kulan_ddrc.v` |
 | `tb/` | testbench, DRAM model, reference model |
+| `eco/` | release 2.2's patches of the RTL and the testbench, and the make targets of the patched copy and the ECO layout |
 | `model/` | Murphi models of the ordering protocol and the issue pipeline |
 | `constraints/` | SDC for both modes |
 | `flow/` | ORFS configuration and the floorplan, grid, scan, port band, clock, lane, repair, ECO and view scripts |
@@ -245,14 +280,18 @@ SG13G2 platform, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and, for
 | `make bench` | lock, design and bench checks of `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow, each stage rerun when the content of its inputs changes |
 | `make eco` | up to three repair rounds on the routed database, each on the extraction of the round before, scaled as sign-off reads it, routing again only the nets that it changed; then the final report and GDS of the eco variant |
-| `make signoff` | everything from a clean checkout to the ECO's GDS, then `signoff run --record`, the clock and lane reports, the scan flush, the reset check and their fault cases |
-| `make views` | GDS, LEF, netlist, SPEF, late and early Liberty per corner and SDC per mode and corner of the built layout in `build/views/`, without running the flow |
+| `make signoff` | release 2.1 from a clean checkout to the ECO's GDS, then `signoff run --record`, the clock and lane reports, the scan flush, the reset check and their fault cases; then release 2.2: `make register-eco`, the patched RTL's synthesis, `signoff run signoff/kulan_ddrc_eco.toml --record` and the ECO's checks |
+| `make register-eco` | release 2.2: the register port change made from spare cells on release 2.1's final database, its nets routed on a scratch copy from DEF with every other net held, spliced into the database, then the final report and GDS of the register_eco variant |
+| `make eco-source`, `eco-synth`, `eco-bench` | the patched copy of the sources under `build/eco/source`, its synthesis for equivalence, and its testbench |
+| `make register-eco-checks`, `register-eco-wiring`, `register-eco-compare` | clock and lane reports, scan flush and reset check of release 2.2; its wiring against release 2.1's (supply shapes, held nets, changed layers); its lane figures and strobe skews within 2 ps of release 2.1's |
+| `make eco-picture`, `make eco-timing` | `runs/register_eco.png`, and the worst slack on each changed net before and after |
+| `make views` | GDS, LEF, netlist, SPEF, late and early Liberty per corner and SDC per mode and corner of the release 2.2 layout (`VIEW_RESULTS` names another) in `build/views/`, without running the flow |
 | `make views-check`, `views-check-fault`, `views-check-model-fault` | reads the views back against the sign-off run of the same layout; the fault cases move one LEF pin, and shorten one input's setup arcs by 50 ps |
 | `make lane-table` | `doc/lane_table.rst` from the lane report at three corners (`TABLE_RUN` names the run) |
 | `make integration-figures` | the clock, port, model and power tables of the integration notes from the sign-off run, the views and their check (`FIGURE_RUN` names the run) |
 | `make clock-report`, `make lane-report` | clk_core insertion and skew, strobe tree skew, lane launch spread, window and capture slack, one session per corner (`REPORT_DB` names the database) |
 | `make scan-flush` | flushes all 14 chains at 25 MHz in Icarus on a database's netlist (`SCAN_DB`) |
-| `make clock-report-fault`, `lane-report-fault`, `scan-flush-fault`, `check-floorplan-bad`, `reset-x-fault`, `integration-figures-fault` | each own check on a broken input, which it must fail |
+| `make clock-report-fault`, `lane-report-fault`, `scan-flush-fault`, `check-floorplan-bad`, `reset-x-fault`, `integration-figures-fault`, `register-eco-wiring-fault`, `register-eco-compare-fault`, `eco-source-fault`, `eco-bench-fault` | each own check on a broken input, which it must fail |
 | `make lookahead-stop` | the RTL must stop elaboration for `LOOKAHEAD` 2 and go through at 1 |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design against the frozen outline, the floorplan and the scan targets |
