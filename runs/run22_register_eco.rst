@@ -24,7 +24,9 @@ run 22's build with that fix: ``make register-eco`` remade the ECO layout
 threads), and the ECO's sign-off gave SIGNOFF PASS with 30 checks passed,
 frozen and goals among them. Its clock and lane reports, the scan flush, the
 reset check on the patched RTL, the wiring comparison and the figure
-comparison passed, and the last two failed on their fault cases.
+comparison passed, and the last two failed on their fault cases. Afterwards
+``signoff run --release`` of the ECO configuration on the same build, in the
+project, passed 31 checks, lock and record among them.
 
 .. image:: register_eco.png
 

@@ -26,7 +26,8 @@ again on that build. Its own sign-off configuration
 (`signoff/kulan_ddrc_eco.toml`) gives **SIGNOFF PASS** in `func` and `shift`
 at every corner, with the frozen check against release 2.1 passing, nothing
 pending, and the same power (47.91 mW), slack, clock and lane figures as
-release 2.1. The patched RTL and testbench are patches in `eco/`, applied to
+release 2.1. Afterwards `signoff run --release` of that configuration on the
+same build passed 31 checks, lock and record among them. The patched RTL and testbench are patches in `eco/`, applied to
 a copy under `build/`, and the locked testbench still passes on release
 2.1. The release note (`doc/release.rst`) and the run record
 (`runs/run22_register_eco.rst`) give the spares, nets and masks.
