@@ -101,22 +101,12 @@ module ddr_lane (
     wire strobe_inverted = ~gated_strobe;
 
     // Fall counter
-    // Cleared asynchronously in the first cycle of each gate opening, because
-    // the strobe has no edge to clear it then and is still low in its
-    // preamble. A pulse rather than a level also clears a counter that came
-    // up at random with the gate already closed. scan_mode keeps the clear off
-    // in shift.
-    reg gate_open_seen;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            gate_open_seen <= 1'b0;
-        end else begin
-            gate_open_seen <= gate_open;
-        end
-    end
-
-    wire fall_clear_n = rst_n & ~(gate_open & ~gate_open_seen & ~scan_mode);
+    // Held cleared while the gate is closed, so every falling edge that
+    // passes an open gate is counted, from the first cycle of the opening on;
+    // this also clears a counter that came up at random. The strobe is low in
+    // its preamble when the gate opens and the clear is released. scan_mode
+    // keeps the clear off in shift.
+    wire fall_clear_n = rst_n & (gate_open | scan_mode);
 
     always @(posedge strobe_inverted or negedge fall_clear_n) begin
         if (!fall_clear_n) begin

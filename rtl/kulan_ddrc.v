@@ -507,6 +507,7 @@ module kulan_ddrc (
     wire        read_word_valid;
     wire [63:0] read_word_data;
     wire        read_word_error;
+    wire        read_word_uncorrectable = |ecc_uncorrected_count;
     wire        read_word_last;
     wire        read_line_error;
 
@@ -540,6 +541,7 @@ module kulan_ddrc (
         .read_word_valid     (read_word_valid),
         .read_word_data      (read_word_data),
         .read_word_error     (read_word_error),
+        .read_word_uncorrectable (read_word_uncorrectable),
         .read_word_last      (read_word_last),
         .read_line_error     (read_line_error),
         .error_address_valid (error_address_valid),

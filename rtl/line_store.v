@@ -37,6 +37,7 @@ module line_store (
     input  wire         read_word_valid,
     input  wire [63:0]  read_word_data,
     input  wire         read_word_error,
+    input  wire         read_word_uncorrectable,
     input  wire         read_word_last,
     input  wire         read_line_error,
     output reg          error_address_valid,
@@ -272,6 +273,10 @@ module line_store (
     wire line_end = read_word_valid & read_word_last;
     wire word_error = read_word_last ? read_line_error : read_word_error;
 
+    // A realigned line's zero filler is not an uncorrectable beat
+    wire error_address_load = read_word_valid & read_word_uncorrectable;
+    wire error_address_clock;
+
     // Line still being written into RL for a waiting port
     reg        writing_valid;
     reg [1:0]  writing_core;
@@ -291,7 +296,7 @@ module line_store (
             writing_id <= 4'd0;
             error_address_valid <= 1'b0;
         end else begin
-            error_address_valid <= read_word_valid & read_word_error;
+            error_address_valid <= error_address_load;
             if (read_word_valid) begin
                 word_index <= read_word_last ? 2'd0 : word_index + 2'd1;
                 writing_valid <= ~read_word_last & ~bypass_word;
@@ -309,8 +314,6 @@ module line_store (
         end
     end
 
-    wire error_address_load = read_word_valid & read_word_error;
-    wire error_address_clock;
 
     clock_gate u_gate_error_address (
         .clk         (clk),

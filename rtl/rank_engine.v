@@ -3,7 +3,8 @@
 // granted a burst or a refresh, and turn the counters into the ok bits that
 // the queues sample in phase 3. Refresh falls due on a staggered timer. A bank
 // reservation holds a busy bank for a core whose head request waits on it, and
-// a write hold stops writes of the rank for a core whose head read waits on tWTR.
+// a write hold stops writes of the rank for a core whose head read waits on
+// tWTR or the refresh lockout.
 
 module rank_engine #(
     parameter RANK = 0
@@ -226,7 +227,7 @@ module rank_engine #(
     // and line allow it, so only bank or rank timing can hold it back, and it
     // stays ready until that core issues.
     wire [3:0] bank_waiting;
-    wire [3:0] turnaround_waiting;
+    wire [3:0] rank_waiting;
 
     genvar core;
     generate
@@ -235,7 +236,8 @@ module rank_engine #(
             wire       bank_ok = head_write[core] ? bank_write_ok[bank_of_head] : bank_read_ok[bank_of_head];
 
             assign bank_waiting[core] = head_ready[core] && !bank_ok;
-            assign turnaround_waiting[core] = head_ready[core] && !head_write[core] && (turnaround_busy > 4'd2);
+            assign rank_waiting[core] = head_ready[core] && !head_write[core] &&
+                                        ((turnaround_busy > 4'd2) || (refresh_lockout > 5'd2));
         end
     endgenerate
 
@@ -243,15 +245,15 @@ module rank_engine #(
     // in the decision cycle. Otherwise a bank that frees up in the next tCK
     // looks ready at the grant and the losing core never reserves it.
     reg [3:0] bank_waiting_seen;
-    reg [3:0] turnaround_waiting_seen;
+    reg [3:0] rank_waiting_seen;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_waiting_seen <= 4'd0;
-            turnaround_waiting_seen <= 4'd0;
+            rank_waiting_seen <= 4'd0;
         end else if (phase == 2'd0) begin
             bank_waiting_seen <= bank_waiting;
-            turnaround_waiting_seen <= turnaround_waiting;
+            rank_waiting_seen <= rank_waiting;
         end
     end
 
@@ -316,12 +318,13 @@ module rank_engine #(
     endgenerate
 
     // Write hold. Under a stream of writes a read of the same rank never
-    // meets tWTR at its turn, so the first core whose head read waits on
-    // tWTR when it is passed over stops further writes of the rank until it
-    // has issued. A write that already holds its bank still goes, since the
-    // read may need that bank too, and no new write takes a bank meanwhile.
-    // The hold acts through bank_write_ok.
-    wire [3:0] hold_claim = turnaround_waiting_seen & passed_over;
+    // meets tWTR at its turn, and after a REFRESH a write clears the lockout
+    // first, because a write's slack covers both. The first core whose head
+    // read waits on either when it is passed over stops further writes of the
+    // rank until it has issued. A write that already holds its bank still
+    // goes, since the read may need that bank too, and no new write takes a
+    // bank meanwhile. The hold acts through bank_write_ok.
+    wire [3:0] hold_claim = rank_waiting_seen & passed_over;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

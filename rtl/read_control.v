@@ -1,9 +1,10 @@
 // Read gate timing and the core-side read of the five lane FIFOs.
 // Each read burst gets a timer from read_start that opens the lane gates from
 // G+offset to G+offset+17 and ends at G+offset+22, when the burst's time is up.
-// Words are taken when all five FIFOs hold an entry, four per burst. A burst
-// that is still short at time-up flushes every FIFO, and its missing words go
-// out as zero fillers with the error flags set.
+// Words are taken when all five FIFOs hold an entry, four per burst. At
+// time-up a burst that is still short, or a lane that holds an entry more,
+// flushes every FIFO; the missing words of a short burst go out as zero
+// fillers with the error flags set.
 module read_control (
     input  wire        clk,
     input  wire        rst_n,
@@ -112,11 +113,16 @@ module read_control (
     wire realign = time_up & words_missing;
     wire finish = (time_up & ~words_missing) | (fill & last_word);
 
+    // A lane that still holds an entry at time-up got an extra strobe edge,
+    // and we flush it so the next burst starts from an empty FIFO. The next
+    // burst's first entry is synchronized after time-up at the earliest.
+    wire leftover = time_up & (|lane_ready);
+
     // A gate latch that powers up open can pass one strobe edge before any
     // burst. We flush while no burst is in flight, which keeps such an entry
     // from shifting the later bursts of that lane.
     assign fifo_pop = {5{take}};
-    assign fifo_flush = {5{realign | idle}};
+    assign fifo_flush = {5{realign | leftover | idle}};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -72,11 +72,17 @@ module register_port (
         .q     (request_core)
     );
 
+    // The core reset clears the done stages too, so a done level already on
+    // its way cannot acknowledge an access while the core is in reset. done
+    // is held low in the core reset and for several core cycles after it, so
+    // the stages hold 0 when either reset is released.
+    wire done_sync_rst_n = reg_rst_n & rst_n;
+
     sync_bit #(
         .STAGES (2)
     ) u_done_sync (
         .clk   (clk_reg),
-        .rst_n (reg_rst_n),
+        .rst_n (done_sync_rst_n),
         .d     (done),
         .q     (done_reg)
     );
@@ -257,11 +263,26 @@ module register_port (
         end
     end
 
+    // ECC_ADDRESS keeps the first uncorrectable line after reset or a clear.
+    // The line's address comes one cycle after its count, so a clear in that
+    // cycle finds the line already counted and drops it here too, while a
+    // clear in the counting cycle keeps it.
+    reg  ecc_address_held;
+    wire ecc_address_load = error_address_valid & ~ecc_address_held & ~clear_errors;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ecc_address_held <= 1'b0;
+        end else begin
+            ecc_address_held <= ~clear_errors & (error_address_valid | ecc_address_held);
+        end
+    end
+
     wire ecc_address_clock;
 
     clock_gate u_gate_ecc_address (
         .clk         (clk),
-        .enable      (error_address_valid),
+        .enable      (ecc_address_load),
         .test_enable (scan_enable),
         .gated_clk   (ecc_address_clock)
     );
@@ -280,7 +301,7 @@ module register_port (
 
     always @(*) begin
         case (command_address)
-            ADDRESS_STATUS: read_value = {29'd0, parity_sticky, init_busy, init_done};
+            ADDRESS_STATUS: read_value = {28'd0, ecc_address_held, parity_sticky, init_busy, init_done};
             ADDRESS_TIMING0: read_value = {9'd0, cfg_trfc, cfg_trc, cfg_tmrd, cfg_twtr, cfg_twr, cfg_tras, cfg_trp, cfg_trcd, cfg_cl};
             ADDRESS_TIMING1: read_value = {cfg_init_wait, cfg_trefi};
             ADDRESS_GATE: read_value = {16'd0, cfg_gate_offset};

@@ -1,5 +1,5 @@
 include = "signoff/kulan_ddrc.limits.toml"
-design = "design.json"
+design = "build/bench_source/design.json"
 
 # The final layout is the eco variant's; -D results=... judges another one
 [vars]
@@ -88,9 +88,9 @@ reason = "the read gate opens inside the one-tCK read preamble, while the strobe
 
 [[crossing]]
 scheme = "other"
-from = ["u_read.gate_open_reg", "g_lane[*].u_lane.gate_open_seen"]
+from = ["u_read.gate_open_reg"]
 to = ["g_lane[*].u_lane.fall_count"]
-reason = "the fall counter's clear is a one-cycle pulse at the gate opening, inside the read preamble, when the strobe has no edge"
+reason = "the fall counter is held clear while the read gate is closed, and the clear is released as the gate opens, inside the read preamble, when the strobe has no edge"
 
 [[crossing]]
 scheme = "other"
