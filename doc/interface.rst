@@ -117,38 +117,42 @@ holds bytes 8k to 8k+7 of the line, byte 8k in bits [7:0]. The data of a write
 must follow its request: ``coreN_wr_ready`` stays low until the port holds an
 accepted write whose data have not all arrived. Data words are taken in the
 order in which the writes were accepted, four per write, and a core can send
-data for one write while requests of later writes go ahead. A core may have
-any number of writes accepted without data, but the port takes at most eight
-such writes before it holds ``req_ready`` low for further writes. A write has
+data for one write while requests of later writes go ahead. A write waits for
+data until its fourth word has been taken. While eight writes of a core wait
+for data, ``req_ready`` is low for all of that core's requests, so a core must
+send the data of its accepted writes without waiting for a read. A write has
 no response.
 
 Reads
 ~~~~~
 
 A read returns four words on the ``rd`` channel, word 0 first, with the
-request's ID on every word and ``rd_last`` on the fourth. The four words of a
-line are contiguous on the port. Lines of different reads can return in any
-order (see Ordering). A core must not reuse a read ID until the last word of
-the earlier read with that ID has been taken; the port returns the ID as given
-and has no other way to tell two reads apart.
+request's ID on every word and ``rd_last`` on the fourth. No word of another
+read comes between the four words of a line, but ``rd_valid`` may be low
+between them. While ``rd_valid`` is high and ``rd_ready`` is low, ``rd_data``,
+``rd_id``, ``rd_last`` and ``rd_error`` hold their values. Lines of different
+reads can return in any order (see Ordering). A core must not reuse a read ID
+until the last word of the earlier read with that ID has been taken; the port
+returns the ID as given and has no other way to tell two reads apart.
 
 Acceptance and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``req_ready`` falls when the queue of the request's rank and direction for
-that core is full (32 entries in SRAM and the look-ahead entries), or when
-eight writes are waiting for data. A port that stops taking read data
-(``rd_ready`` low) holds up only its own reads: the read-line store keeps up
-to four lines per rank for each core, and further reads of that core wait in
-their queues.
+``req_ready`` falls when the queue of the request's rank and direction for that
+core is full (32 entries in SRAM and the look-ahead entries). Writes waiting
+for data can also hold it low (see Writes). A port that stops taking read data
+(``rd_ready`` low) holds up only its own reads: the read-line store keeps up to
+four lines per rank for each core, and further reads of that core wait in their
+queues.
 
 The four ports share one enqueue slot per rank and cycle, served round robin.
 When all four cores offer requests to one rank in every cycle, each core gets
 one in every four cycles until its queue is full.
 
-Requests are accepted from the first cycle after ``rst_core_n`` is released,
-before the DRAM is initialized. They wait in the queues until ``init_done`` is
-set, and nothing is issued to the DRAM before then.
+A request may be presented from the first cycle after ``rst_core_n`` rises, and
+``req_ready`` rises after the third ``clk_core`` edge (see Resets). Requests
+are accepted before the DRAM is initialized. They wait in the queues until
+``init_done`` is set, and nothing is issued to the DRAM before then.
 
 Ordering
 --------
@@ -194,12 +198,14 @@ whose oldest order-ready request finds its bank busy when another core is
 granted on that rank reserves that bank: other cores' requests to it are held
 back until that request has issued. A core therefore waits a bounded time for
 its bank. In the same way, a core whose oldest order-ready request is a
-read that waits only for tWTR after another core's write to that rank holds
-back further writes to the rank until its read has issued.
+read that waits only for tWTR or for the end of a REFRESH while another core's
+write to that rank is granted holds back further writes to the rank until its
+read has issued.
 
-Read return: with ``rd_ready`` high and the port idle, the last word of a line
-appears on the port at most 11 core cycles after the strobe edge that captures
-its last beat.
+Read return: with ``rd_ready`` high from the strobe edge that captures the
+line's first beat, and every earlier line of that core taken by then, the last
+word of a line appears on the port at most 11 core cycles after the strobe
+edge that captures its last beat.
 
 DRAM interface
 --------------
@@ -264,6 +270,10 @@ bus            no two bursts' data tCKs overlap, with a free tCK between them
 bank state     ACTIVATE only to an idle bank, READ/WRITE only to an active one,
                REFRESH only with all banks of the rank idle
 ============== ====================================================================
+
+Each figure is the least number of tCK from the first event of a rule to the
+second, so a command of the rank may come tRFC tCK after its REFRESH. The init
+sequence counts NOP tCKs instead.
 
 A read's auto-precharge starts BL/2 = 4 tCK after the READ, or at tRAS after
 the ACTIVATE if later. A write's starts tWR after the last data beat (WRITE +
@@ -341,9 +351,10 @@ On a read the syndrome is the received check byte XOR the check byte computed
 from the received data. A zero syndrome is a clean beat. A syndrome equal to a
 column marks a single-bit error in that bit, which is corrected and counted in
 ``ECC_CORRECTED``. Any other syndrome is an uncorrectable error. It is counted
-in ``ECC_UNCORRECTED`` and the word holding that beat is returned as received
-with ``rd_error`` high. The line's address goes to ``ECC_ADDRESS`` when that
-register holds no line yet (see Register port).
+in ``ECC_UNCORRECTED``, and that beat is returned as received with ``rd_error``
+high on its word. The other beat of the word is still corrected. The line's
+address goes to ``ECC_ADDRESS`` when that register holds no line yet (see
+Register port).
 
 ``rd_error`` on a word other than the last covers that word alone. On the word
 with ``rd_last`` it covers the whole line: it is high if any beat of the line
@@ -359,12 +370,15 @@ The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises
 ``clk_reg`` edge at which ``reg_ack`` rises, and then holds. On a write it shows
 the register's value from before the write. The requester then lowers
 ``reg_req``, and ``reg_ack`` falls after it. A new request may start once
-``reg_ack`` is low. An access takes about six ``clk_reg`` cycles.
+``reg_ack`` is low. An access takes about six ``clk_reg`` cycles. ``clk_reg``
+may stop, held low, while no access is in progress.
 
 ``reg_addr`` is a register number. Reads of unlisted numbers return 0, and
-writes to them are ignored. Fields marked RW-I can be written only while
-``init_done`` is 0; a later write is acknowledged and has no effect, so no burst
-ever sees a parameter change in flight.
+writes to them are ignored. CONTROL and ERROR_CLEAR read 0. Bits outside the
+listed fields read 0 and ignore writes. Fields marked RW-I can be written only
+while ``init_done`` is 0; a later write is acknowledged and has no effect, so
+no burst ever sees a parameter change in flight. A write while init_busy is 1
+takes effect at once. CL and EMRS must not change after INIT_START.
 
 ============ ================ ====== ============================================================
 number       name             access fields
@@ -439,11 +453,12 @@ between two steps.
 #. tMRD NOPs, then MRS with BA = 10 and A = EMRS;
 #. at least tMRD + 1 NOPs before the first burst command.
 
-init_done is then set, staggered refresh starts and queued requests are
-issued. Rank r's first REFRESH comes at most (r + 1) x tREFI / 4 + 16 tCK after
-init_done is set, and every later one at most tREFI + 16 tCK after the
-previous REFRESH of that rank. INIT_START has no effect once init_done is
-set. Only ``rst_core_n`` clears init_done.
+init_done is set in tCK E + tMRD, where E is the tCK of the MRS with BA = 10.
+Staggered refresh then starts and queued requests are issued. Rank r's first
+REFRESH comes at most (r + 1) x tREFI / 4 + 16 tCK after init_done is set, and
+every later one at most tREFI + 16 tCK after the previous REFRESH of that rank.
+INIT_START has no effect once init_done is set. Only ``rst_core_n`` clears
+init_done.
 
 Resets
 ------
@@ -464,9 +479,11 @@ keeps running, the registers keep their values, and an access in progress is
 abandoned: ``reg_ack`` falls and the requester must start it again. A write
 that had already reached the core may have taken effect.
 
-In the first cycle after ``rst_core_n`` is released, the ports may accept
-requests. In the first ``clk_reg`` cycle after ``rst_reg_n`` is released, a new
-register request may be raised.
+The release of ``rst_core_n`` passes the two-stage reset synchronizer, so
+``req_ready`` rises after the third ``clk_core`` rising edge that follows the
+release at the pin, and the first request is accepted on the fourth. In the
+first ``clk_reg`` cycle after ``rst_reg_n`` is released, a new register request
+may be raised.
 
 Scan and test
 -------------
