@@ -36,6 +36,9 @@ set ::clock_tree_built 1
 read_sdc constraints/kulan_ddrc.sdc
 
 # Parasitics from the most complete routing the database holds
+#
+# Sign-off times the slow and fast corners on the nominal extraction with every
+# capacitance scaled by 1.12 and 0.88, and the report scales it the same way.
 set block [ord::get_db_block]
 set routed 0
 set guided 0
@@ -48,9 +51,11 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    puts "PARASITICS $corner extract_parasitics"
+    set factor [dict get {slow 1.12 fast 0.88} $corner]
+    puts "PARASITICS $corner extract_parasitics, capacitance x$factor"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
     set spef build/reports/clock_report_${corner}_[pid].spef
     file mkdir [file dirname $spef]
     write_spef $spef
