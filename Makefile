@@ -14,11 +14,11 @@ ci:
 # Quick checks of the sources
 test: bench
 
-bench:
+bench: bench-source
 	signoff run $(CONFIG) --only lock,design,bench -j 8
 
 include flow/flow.mk
-include eco/eco.mk
+include testbench/testbench.mk
 include scripts/scan.mk
 include scripts/reports.mk
 -include model/model.mk
@@ -41,7 +41,7 @@ reset-x-fault:
 
 # Full sign-off: the layout from the sources to GDS, signoff run, then the
 # clock and lane reports and the scan flush on the final database
-signoff: eco
+signoff: eco bench-source
 	scripts/signoff.sh
 
 # Layout picture of the final database for the README (runs/layout.png)

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by
 reading alone, and a second reading of the plan followed. The clock gating
 section was read in the same way before its RTL was written, with concrete
 cases worked through it (rows R4). Rows R5 come from the layout runs of
-release 2.0 (runs 16 to 18). Each finding below
+release 2.0 (runs 16 to 18), and rows R6 from four defects of release 2.2
+that legal register values showed at the ports, mended in release 2.3. Each finding below
 has a failing case worked through the plan, the fix that the specification
 now carries, and the test or run that covers it. Bench runs are named by
 their plusargs.
@@ -393,3 +394,42 @@ their plusargs.
      - The ECO puts a ``sg13g2_buf_4`` beside each macro output pin that is
        over its capacitance limit, which then drives the wire.
      - sign-off's capacitance items, runs 18 and 19
+   * - R6-1
+     - ``rst_core_n`` falls while the acknowledge of a register access is
+       still in the two ``clk_reg`` stages. The core reset clears the
+       acknowledge but not its copies, so ``reg_ack`` rises during the core
+       reset with the value from before it.
+     - medium
+     - The core reset also clears the two stages. Their input is low then and
+       for several core cycles after the release, so the release is harmless.
+     - bench ``test=resets`` (the core reset swept across the acknowledge of
+       a read and of an ERROR_CLEAR write); sign-off's crossings
+   * - R6-2
+     - A strobe edge in the first core cycle of a read gate's opening was
+       written into the FIFO but not counted, because the counter was cleared
+       by a pulse in that cycle. The gate then closed on the fourth later
+       edge, the lane held a fifth entry, and every following back-to-back
+       read of that lane came back shifted.
+     - medium
+     - The counter is held clear while the gate is closed. At time-up a lane
+       that still holds an entry after the four words flushes all five FIFOs.
+     - bench ``test=strobe_faults`` (a pulse 1.5 and 5 ns into the opening on
+       each lane, then five back-to-back reads that must be clean)
+   * - R6-3
+     - A realigned line with clean data loaded ``ECC_ADDRESS`` and set
+       STATUS[3], because the capture took the word error flag, which a
+       realignment filler also raises. A later uncorrectable line was then
+       not captured.
+     - medium
+     - The capture takes a beat with an uncorrectable syndrome only.
+     - bench ``test=ecc`` (a line with its last strobe pulse missing, then a
+       line with a double-bit error)
+   * - R6-4
+     - With tREFI 24 and tRFC 15, a read behind two write streams waited 118
+       bursts of its rank. After each REFRESH a write clears the lockout
+       first, and only a read waiting for tWTR claimed the write hold.
+     - high
+     - A read passed over while it waits for the refresh lockout claims the
+       write hold too.
+     - bench ``test=fairness`` (tREFI and tRFC 24/15, 24/9 and 30/15, at most
+       12 bursts of the rank)

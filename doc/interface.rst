@@ -471,7 +471,9 @@ loses its initialization, and the init sequence must be run again after
 ``rst_core_n``. Requests and data in flight are lost. While ``rst_core_n`` is
 low, ``req_ready``, ``wr_ready`` and ``rd_valid`` are low, and the register port
 does not acknowledge. A register access started during the core reset waits
-and completes after it.
+and completes after it. An access that the core reset catches before
+``reg_ack`` is performed again after the reset and only then acknowledged, so a
+write caught in this way also takes effect after the reset.
 
 ``rst_reg_n`` resets only the ``clk_reg`` side of the register port. It must
 stay low for at least two ``clk_reg`` cycles. The core

@@ -269,10 +269,16 @@ because the bank timers move on at the next tCK boundary.
 
 tWTR can starve a read in the same way. With two cores streaming writes to
 rank 0, every decision comes 5 tCK after a write, so a read of rank 0 never
-meets tWTR (8 tCK) at its turn. A core whose head read was passed over while
-it waited for tWTR sets the rank's write hold, and no write of that rank is
-eligible until that read has issued, except a write to a bank that a core
-already holds. No new write takes a bank while the hold is set.
+meets tWTR (8 tCK) at its turn. The refresh lockout does the same with short
+refresh intervals: a write's ACTIVATE comes later in its burst than a read's,
+so after each REFRESH a write clears the lockout CL - 1 tCK before a read and
+takes the grant, and the read then waits for tWTR. At tREFI 24 and tRFC 15
+the next refresh falls due first, every time. A core whose head read was
+passed over while it waited for tWTR or the refresh lockout sets the rank's
+write hold, and no write of that rank is eligible until that read has
+issued, except a write to a bank that a core already holds. No new write
+takes a bank while the hold is set. These are the two rank rules that a
+write meets before a read, and bank timing is covered by the reservation.
 
 While a core owns a reservation or the write hold, its window offers only
 its head. Otherwise its younger reads could take the read slots that the head
@@ -341,8 +347,9 @@ the one-tCK preamble, and closes itself on the fourth falling edge, counted in
 the strobe domain. The core also drops the gate 18 cycles after it opened. In
 normal operation that is two cycles after the fourth falling edge, and its
 only purpose is to bound a burst with a missing edge. While the core holds the
-gate closed, the lane's edge count is cleared, so every burst starts from
-zero whatever the last one did.
+gate closed, the lane's edge count is held cleared, so every burst starts from
+zero whatever the last one did, and an edge in the first cycle of the opening
+is counted like any other.
 
 With the gate opening in the middle of the preamble and a granularity of one
 core cycle, the strobe may arrive up to about 9 ns early or late. Within a
@@ -365,15 +372,17 @@ Time-up
 ~~~~~~~
 
 22 cycles after a gate opened, ``read_control`` checks that every lane has
-delivered exactly four entries for that burst. A lane cannot deliver more,
+delivered exactly four entries for that burst. A lane delivers no more,
 because its gate closes on the fourth falling edge. So an extra edge after the
 burst is ignored, while an extra edge in the preamble after the gate opened
 shifts that lane's bytes by one beat pair with the count still at four. That
 case is not detected by the lane and is left to ECC, which catches most but
-not every such shift. If not, it empties all five
+not every such shift. If a lane is short, ``read_control`` empties all five
 FIFOs by setting each read pointer to the synchronized write pointer,
 supplies the missing words as zeros with ``rd_error``, and counts a strobe
-error. The next burst's gate cannot open before 20 cycles after the previous
+error. If a lane still holds an entry after the four words were taken, it
+empties all five FIFOs in the same way and counts nothing, so the entry
+cannot become the first beat pair of the next burst. The next burst's gate cannot open before 20 cycles after the previous
 one and its first FIFO write comes 4 cycles after that, so the check never
 sees the next burst's entries. One bad strobe therefore costs exactly one
 line (DR-1).
@@ -432,18 +441,22 @@ data without a synchronizer of their own. The core performs the access, holds
 the read data and raises an acknowledge that crosses back the same way. The
 requester side raises ``reg_ack`` when it sees it. Both handshakes are
 four-phase, so each side returns to idle on its own, and either reset alone
-leaves the other side consistent.
+leaves the other side consistent. The core reset also clears the two
+``clk_reg`` stages of the acknowledge, so one already on its way cannot raise
+``reg_ack`` during the core reset. The acknowledge is low during the core
+reset and for several core cycles after it, so the stages hold 0 at either
+release.
 
-From release 2.2 the ECC address register keeps the first uncorrectable line
-after the core reset or the last ERROR_CLEAR, and a flag, ``ecc_address_held``
-(STATUS[3]), says that it holds one. The ECC decoder gives a line's count one
-cycle before its address. The register loads when the address arrives with
+The ECC address register keeps the first uncorrectable line after the core
+reset or the last ERROR_CLEAR, and a flag, ``ecc_address_held`` (STATUS[3]),
+says that it holds one. The line store sends a line's address on a beat with
+an uncorrectable syndrome only, so the zero filler of a realigned line does
+not load it. The ECC decoder gives a line's count one cycle before its
+address. The register loads when the address arrives with
 the flag clear and no clear written in that cycle. The flag is set by the
 address and cleared by ERROR_CLEAR. A line counted in the clear's own cycle
 arrives one cycle later, so it is kept, as the counters keep it, while the
 address of a line counted just before the clear is dropped with its count.
-Release 2.2 makes this change in metal on release 2.1's layout (Register port
-ECO).
 
 Resets by domain
 ----------------
@@ -896,26 +909,26 @@ holds logic gets one cluster at its middle. The other 20 um allow for the
 spread of a cluster, whose cells lie within 10 um of its point, and for cells
 in the mouths of the channels, up to 10 um outside a band. A region also gets
 at least one cluster for every 200 logic cells, so that the dense bands have
-more. On run 21's global placement that rule did not bind, and the grid gave:
+more. On run 24's global placement that rule did not bind, and the grid gave:
 
 ======================== =============== =========== ====== ========
 region                   size (um)       logic cells grid   clusters
 ======================== =============== =========== ====== ========
-south band               2100 x 62       2,142       22 x 1 19
-east column, RL row      535 x 157       211         7 x 2  7
-line band                2100 x 192      7,819       33 x 2 60
-east column, WL to Q2    535 x 324       3,395       7 x 4  23
-central band             2100 x 317      18,452      27 x 4 104
-east column, Q0 row      535 x 157       709         7 x 2  6
-north band               2100 x 194      11,015      34 x 2 66
-total                                    43,743             285
+south band               2100 x 62       1,917       22 x 1 19
+east column, RL row      535 x 157       477         7 x 2  6
+line band                2100 x 192      7,728       33 x 2 59
+east column, WL to Q2    535 x 324       3,827       7 x 4  25
+central band             2100 x 317      18,258      27 x 4 105
+east column, Q0 row      535 x 157       659         7 x 2  5
+north band               2100 x 194      10,951      34 x 2 64
+total                                    43,817             283
 ======================== =============== =========== ====== ========
 
-The 285 clusters hold 4,560 cells and 56,364 um2, which is 11.9% of the
+The 283 clusters hold 4,528 cells and 55,969 um2, which is 11.9% of the
 netlist's standard cells, 8.6% of their area and 1.9% of the core. The
-placed design of run 21 is at 55.6% utilization, 1.9 points of it spares. Its
-farthest logic cell outside the channels is 98.9 um from a tie-high and at
-most 95.0 um from a spare of every other kind.
+placed design of run 24 is at 55.6% utilization, 1.9 points of it spares. Its
+farthest logic cell outside the channels is 96.2 um from a tie-high and at
+most 92.3 um from a spare of every other kind.
 
 Each cell of a cluster goes to the free site nearest its point, the flop
 first, within eight rows. A site is free when no fixed cell, blockage or lane
@@ -951,7 +964,7 @@ Checks
 ~~~~~~
 
 Sign-off needs no entry for the spares. The floorplan check holds the placed
-design to this section: 285 clusters with every kind at its count, every
+design to this section: 283 clusters with every kind at its count, every
 input on a tie of its own cluster with the flop's clock and scan enable low
 and its reset high, every output open, every spare fixed and kept from
 repair, none in a lane cone's box, and every logic cell outside the channels
@@ -961,84 +974,6 @@ floating. The scan flush counts the spare flops apart, each with its clock
 on a tie-low, and still fails on any other flop off the chains. The unit
 table lists the spares of the placed design apart from the function, and
 "Integration notes", section Spare cells, lists each cluster.
-
-Register port ECO
------------------
-
-Release 2.2 makes the register port change of section Register port in metal
-on release 2.1's layout. Every cell stays where it was, fill included, and
-only the nets of the change get new wires. The RTL change and its test are
-patches in ``eco/``, which ``make`` applies to a copy of the sources under
-``build/eco/source``, so release 2.1's sources stay as they are and still
-build its layout.
-
-Mapping
-~~~~~~~
-
-The new logic needs one flop and four gates. With ``held`` the flag, ``valid``
-the ECC address strobe and ``clear`` the ERROR_CLEAR write, the patched RTL
-gives:
-
-==================== ============================== ==============================
-signal               function                       spares
-==================== ============================== ==============================
-``held`` next state  ``~clear & (valid | held)``    ``o21ai_1`` then ``inv_1``
-clock gate enable    ``valid & ~held & ~clear``     ``nor2_1`` of the ``o21ai_1``
-                                                    output and ``held``
-read value bit 3     ``held`` when STATUS is read   ``mux2_1`` on the old bit 3
-``held``             register with core reset       ``sdfrbpq_1``
-==================== ============================== ==============================
-
-The NOR2 reuses the O21AI's output, which is ``~(~clear & (valid | held))``,
-so the enable costs one gate. The netlist already has ``~clear`` for the
-parity sticky bit, and the STATUS decode for STATUS[2], and old read value
-bit 3 is 0 for STATUS, so the mux needs no new decode. Each spare comes from
-the cluster nearest the cell that it joins: the flop, the O21AI and the
-inverter from the one by the parity sticky flop, the NOR2 from the one by the
-ECC address clock gate, and the mux from the one by ``read_data[3]``.
-
-The flop takes the parity sticky flop's ``clk_core`` leaf, which has room
-under the fanout limit of eight. Reset, scan enable and ``~clear`` each come
-from the net of their buffer tree nearest the new load that has such room.
-In the chain, the flop goes between the parity sticky flop and the flop that
-followed it, so the scan flush covers it. ``flow/register_eco_edit.tcl``
-finds every one of these objects by query and stops when the netlist does
-not have the expected structure.
-
-Routing
-~~~~~~~
-
-The router rips up and reroutes neighbouring nets, even those marked fixed.
-So ``flow/register_eco_route.tcl`` reads release 2.1's DEF into a scratch
-database, makes the change there, turns the wires of every other net into
-special wiring, which the router only avoids, and routes the changed nets
-alone on Metal2 to Metal5. ``flow/register_eco_splice.tcl`` then makes the
-same change on release 2.1's database and copies the new wires into it, path
-by path, checking each copy shape by shape. Every other wire, the supply grid
-and the top metals are left as they are. The stock final report and
-stream-out then run on the result as the ``register_eco`` variant.
-
-Checks
-~~~~~~
-
-The ECO has a sign-off configuration of its own, with the same locked
-limits. Its design is the patched copy, equivalence holds the layout to the
-patched RTL's own synthesis, and its frozen table takes release 2.1's final
-database as the start, with the base layers, pins, pin order, outline and
-ports kept and the layers from TopVia1 up held. Its goals allow no cell to
-be added, removed, moved or resized and at most 40 nets to be routed again.
-``make register-eco-wiring`` compares the wiring with release 2.1's shape by
-shape: every supply shape, and the wire of every net outside the change, and
-it lists the layers that the change uses. It fails on a layout with one
-supply shape taken away. The lane and clock reports of the ECO layout must
-give every lane figure and every strobe tree skew within 2 ps of release
-2.1's. The scan flush runs on its netlist, and the reset check on the
-patched RTL.
-
-In run 23 the change took five spares and routed 19 nets again, with the
-wires of the other 51,361 nets and every supply shape unchanged. Every lane
-figure and strobe tree skew equalled release 2.1's, and both layouts passed
-sign-off (run 22 record).
 
 Timing modes
 ------------

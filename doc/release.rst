@@ -57,8 +57,7 @@ the five new ones, eight that gained or lost a pin, and six tie nets of the
 three clusters. The other 51,361 nets and every supply shape are unchanged.
 The change needs new Metal1 to Metal5 and Via1 to Via4 masks. TopVia1 and
 above, the base layers, the pins and the outline are release 2.1's. The
-specification gives the method in section Register port ECO, and the run 22
-record the nets and layers.
+method is below, and the run 22 record gives the nets and layers.
 
 Against release 2.1:
 
@@ -83,6 +82,86 @@ The chip takes the netlist, the SPEF of each corner, the GDS and the timing
 models of release 2.2 again. The pins, the outline and the supply grid are
 unchanged, so the LEF and the floorplan stay valid. The netlist view now has
 five spares in use, which the integration notes list.
+
+Method
+------
+
+Release 2.2 makes the register port change in metal on release 2.1's
+layout. Every cell stays where it was, fill included, and only the nets of
+the change get new wires. The RTL change and its test are
+patches in ``eco/``, which ``make`` applied to a copy of the sources under
+``build/eco/source``, so release 2.1's sources stayed as they were and still
+built its layout. These patches and the ECO scripts stay in the repository
+outside the build and CI, and run at commit ``ed244b0``.
+
+Mapping
+~~~~~~~
+
+The new logic needs one flop and four gates. With ``held`` the flag, ``valid``
+the ECC address strobe and ``clear`` the ERROR_CLEAR write, the patched RTL
+gives:
+
+==================== ============================== ==============================
+signal               function                       spares
+==================== ============================== ==============================
+``held`` next state  ``~clear & (valid | held)``    ``o21ai_1`` then ``inv_1``
+clock gate enable    ``valid & ~held & ~clear``     ``nor2_1`` of the ``o21ai_1``
+                                                    output and ``held``
+read value bit 3     ``held`` when STATUS is read   ``mux2_1`` on the old bit 3
+``held``             register with core reset       ``sdfrbpq_1``
+==================== ============================== ==============================
+
+The NOR2 reuses the O21AI's output, which is ``~(~clear & (valid | held))``,
+so the enable costs one gate. The netlist already has ``~clear`` for the
+parity sticky bit, and the STATUS decode for STATUS[2], and old read value
+bit 3 is 0 for STATUS, so the mux needs no new decode. Each spare comes from
+the cluster nearest the cell that it joins: the flop, the O21AI and the
+inverter from the one by the parity sticky flop, the NOR2 from the one by the
+ECC address clock gate, and the mux from the one by ``read_data[3]``.
+
+The flop takes the parity sticky flop's ``clk_core`` leaf, which has room
+under the fanout limit of eight. Reset, scan enable and ``~clear`` each come
+from the net of their buffer tree nearest the new load that has such room.
+In the chain, the flop goes between the parity sticky flop and the flop that
+followed it, so the scan flush covers it. ``flow/register_eco_edit.tcl``
+finds every one of these objects by query and stops when the netlist does
+not have the expected structure.
+
+Routing
+~~~~~~~
+
+The router rips up and reroutes neighbouring nets, even those marked fixed.
+So ``flow/register_eco_route.tcl`` reads release 2.1's DEF into a scratch
+database, makes the change there, turns the wires of every other net into
+special wiring, which the router only avoids, and routes the changed nets
+alone on Metal2 to Metal5. ``flow/register_eco_splice.tcl`` then makes the
+same change on release 2.1's database and copies the new wires into it, path
+by path, checking each copy shape by shape. Every other wire, the supply grid
+and the top metals are left as they are. The stock final report and
+stream-out then run on the result as the ``register_eco`` variant.
+
+Checks
+~~~~~~
+
+The ECO has a sign-off configuration of its own, with the same locked
+limits. Its design is the patched copy, equivalence holds the layout to the
+patched RTL's own synthesis, and its frozen table takes release 2.1's final
+database as the start, with the base layers, pins, pin order, outline and
+ports kept and the layers from TopVia1 up held. Its goals allow no cell to
+be added, removed, moved or resized and at most 40 nets to be routed again.
+``make register-eco-wiring`` compares the wiring with release 2.1's shape by
+shape: every supply shape, and the wire of every net outside the change, and
+it lists the layers that the change uses. It fails on a layout with one
+supply shape taken away. The lane and clock reports of the ECO layout must
+give every lane figure and every strobe tree skew within 2 ps of release
+2.1's. The scan flush runs on its netlist, and the reset check on the
+patched RTL.
+
+In run 23 the change took five spares and routed 19 nets again, with the
+wires of the other 51,361 nets and every supply shape unchanged. Every lane
+figure and strobe tree skew equalled release 2.1's, and both layouts passed
+sign-off (run 22 record).
+
 
 Release 2.1
 ===========

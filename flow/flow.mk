@@ -130,8 +130,7 @@ clean-flow:
 # missing. VIEW_RESULTS names another finished layout.
 VIEW_DIR = build/views
 VIEW_WORK = build/views_work
-# Release 2.2: the register port ECO's layout (eco/eco.mk)
-VIEW_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/kulan_ddrc/register_eco
+VIEW_RESULTS ?= $(ECO_RESULTS)
 VIEW_FILES = 6_final.odb 6_final.gds
 VIEW_SESSION = env VIEW_DB=$(VIEW_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) PROJECT_DIR=$(CURDIR) \
   FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 2 flow/views.tcl
@@ -141,7 +140,7 @@ VIEW_CONSTRAINTS = $(foreach mode,func shift,$(foreach corner,slow typ fast,kula
 .PHONY: views
 views:
 	@for file in $(VIEW_FILES); do \
-	    test -s $(VIEW_RESULTS)/$$file || { echo "views: $(VIEW_RESULTS)/$$file missing, run make register-eco first" >&2; exit 1; }; \
+	    test -s $(VIEW_RESULTS)/$$file || { echo "views: $(VIEW_RESULTS)/$$file missing, run make eco first" >&2; exit 1; }; \
 	done
 	rm -rf $(VIEW_DIR) $(VIEW_WORK)
 	mkdir -p $(VIEW_DIR) $(VIEW_WORK)
@@ -172,7 +171,7 @@ views:
 # and constraints in OpenSTA, and the Liberty at the top, each against the
 # sign-off run of the same layout
 PYTHON_EXE ?= python3
-VIEW_SIGNOFF ?= build/signoff/kulan_ddrc_eco
+VIEW_SIGNOFF ?= build/signoff/kulan_ddrc
 VIEW_CHECK_DIR = build/views_check
 
 .PHONY: views-check views-check-fault views-check-model-fault

@@ -1,11 +1,10 @@
 #!/usr/bin/env bash
-# Checks run on every landing: function, the elaboration stop, function of the register port ECO's
-# patched sources, the flow through placement, early sign-off of the placed design, the floorplan
-# targets and the scan flush
+# Checks run on every landing: the reset check, the elaboration stop, function on the RTL with the
+# patched testbench, each mended RTL defect failing its test, the flow through placement, early
+# sign-off of the placed design, the floorplan targets and the scan flush
 set -uo pipefail
 
 config=signoff/kulan_ddrc.toml
-eco_config=signoff/kulan_ddrc_eco.toml
 placed=build/flow/results/ihp-sg13g2/kulan_ddrc/base/3_place.odb
 passed=0
 failed=0
@@ -26,11 +25,10 @@ step() {
 step reset-x make reset-x
 step reset-x-fault make reset-x-fault
 step lookahead-stop make lookahead-stop
+step bench-source make bench-source
+step bench-source-fault make bench-source-fault
 step function signoff run $config --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
-step eco-source make eco-source
-step eco-source-fault make eco-source-fault
-step eco-function signoff run $eco_config --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-eco-function
-step eco-bench-fault make eco-bench-fault
+step bench-defects-fault make bench-defects-fault
 step placement make place
 step early signoff run $config --early $placed -j 8 --out build/signoff/ci-early
 step floorplan make check-floorplan

@@ -37,7 +37,7 @@ lane-table:
 # (doc/integration_clocks.rst, _ports.rst, _models.rst, _power.rst), from the sign-off run
 # FIGURE_SIGNOFF, the views FIGURE_VIEWS of the same layout and their check; FIGURE_RUN
 # names the run
-FIGURE_SIGNOFF ?= build/signoff/kulan_ddrc_eco
+FIGURE_SIGNOFF ?= build/signoff/kulan_ddrc
 FIGURE_VIEWS ?= build/views
 FIGURE_FAULT_DIR = build/figures_fault
 

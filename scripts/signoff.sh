@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Full sign-off of release 2.1's final layout, then the project's own figures,
-# the reset check and their fault cases; then the register port ECO (release
-# 2.2) on that layout, its own sign-off and the same checks of its layout
+# Full sign-off of the final layout, then the project's own figures, the reset
+# check and their fault cases
 set -uo pipefail
 
 config=signoff/kulan_ddrc.toml
@@ -15,17 +14,6 @@ for target in clock-report lane-report scan-flush reset-x clock-report-fault lan
     reset-x-fault; do
     echo "== $target"
     make --no-print-directory $target REPORT_DB=$final SCAN_DB=$final || failed=1
-done
-
-# Release 2.2: the ECO layout, the patched RTL's synthesis for equivalence,
-# its sign-off configuration with the frozen check, and its reports beside
-# release 2.1's
-echo "== register-eco"
-make --no-print-directory register-eco eco-source eco-synth || failed=1
-signoff run signoff/kulan_ddrc_eco.toml -j 8 --record || failed=1
-for target in register-eco-checks register-eco-wiring register-eco-wiring-fault register-eco-compare-fault; do
-    echo "== $target"
-    make --no-print-directory $target || failed=1
 done
 
 [ "$failed" -eq 0 ]

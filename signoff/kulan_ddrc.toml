@@ -53,6 +53,13 @@ modes = ["func"]
 reason = "asynchronous assertion, release through two clk_reg stages"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage"]
+to = ["u_register.u_done_sync.stage"]
+modes = ["func"]
+reason = "the synchronized core reset also clears the two clk_reg stages of the register acknowledge, whose input is held low during the core reset and for several core cycles after it, so the stages hold 0 when the reset is released"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_lane.write_pointer"]
 reason = "three-bit Gray write pointer of each lane FIFO into clk_core"
