@@ -795,7 +795,11 @@ does today.
 
 Those estimates know the gates' trees least, so once the tool has built the
 trees, ``flow/clock_balance.tcl`` measures the arrival at every sink at the
-slow corner. The target is the latest group with all its pad stages removed.
+slow corner. A gate whose own tree is wide can set the target for the whole
+tree, so the clock pin of the gate that sets it moves from the tool's two
+buffers below its tap onto the tap's own net. The moves go on while each
+gains at least 10 ps, since every move loads its tap a little more. The
+target is then the latest group with all its pad stages removed.
 Each group loses pad stages while its latest part stays at the target, or
 gains stages of the tap buffer if it is early, and each gate that is still
 early gets ``sg13g2_buf_2`` stages in front of its clock pin, in two rounds.

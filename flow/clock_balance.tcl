@@ -111,20 +111,98 @@ proc balance_move {iterm net} {
     $inst setDoNotTouch $kept
 }
 
-# Target
+# Latest part of the whole tree with every pad removed: its arrival, and the
+# gate it sits behind ("" for ungated sinks)
+proc balance_target {groups} {
+    set target 0.0
+    set gate ""
+    foreach group $groups {
+        lassign $group name chain net
+        set means [balance_parts $net]
+        if {![dict size $means]} {
+            continue
+        }
+        set saving [expr {[balance_arrival "[[lindex $chain end] getName]/X"] - [balance_arrival "[[lindex $chain 0] getName]/X"]}]
+        dict for {part mean} $means {
+            if {$mean - $saving > $target} {
+                set target [expr {$mean - $saving}]
+                set gate $part
+            }
+        }
+    }
+    return [list $target $gate]
+}
+
+# Buffers of the tool's tree between a gate's clock pin and its spine tap,
+# nearest the gate first; empty if the pin is not below a tap
+proc balance_tap_path {gate} {
+    set net [[$gate findITerm CLK] getNet]
+    set path {}
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        if {[string match clk_core_tap_* [$driver getName]]} {
+            return [list $path $net]
+        }
+        if {![string match clkbuf_* [$driver getName]]} {
+            return {}
+        }
+        lappend path $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}
+
+# Late gates
+# A gate with a wide tree of its own can set the target for the whole tree
+# (run 24: port 0's output queue, 210 flops, 0.1 ns after the next part). The
+# clock pin of the gate that sets it moves from the tool's buffers below its
+# tap onto the tap's own net, which saves two stages, and a buffer left
+# without a load is removed. Each move loads the tap a little more, so the
+# moves stop once one gains less than 10 ps.
 estimate_parasitics -placement
 set groups [balance_groups]
-set target 0.0
-foreach group $groups {
-    lassign $group name chain net
-    set means [balance_parts $net]
-    if {![dict size $means]} {
-        continue
+set bypassed 0
+for {set round 0} {$round < 8} {incr round} {
+    lassign [balance_target $groups] target gate_name
+    if {$gate_name eq ""} {
+        break
     }
-    set saving [expr {[balance_arrival "[[lindex $chain end] getName]/X"] - [balance_arrival "[[lindex $chain 0] getName]/X"]}]
-    set target [expr {max($target, [balance_latest $means] - $saving)}]
+    set gate [$::balance_block findInst $gate_name]
+    set found [balance_tap_path $gate]
+    if {![llength $found] || ![llength [lindex $found 0]]} {
+        break
+    }
+    lassign $found path tap_net
+    balance_move [$gate findITerm CLK] $tap_net
+    foreach buffer $path {
+        set output [balance_output $buffer]
+        set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads]} {
+            break
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+    estimate_parasitics -placement
+    set after [lindex [balance_target $groups] 0]
+    utl::info FLW 963 [format "clk_core balance: %s onto its tap, target %.3f to %.3f ns" $gate_name $target $after]
+    incr bypassed
+    if {$after > $target - 0.010} {
+        break
+    }
 }
-utl::info FLW 960 [format "clk_core balance target %.3f ns at the slow corner" $target]
+
+# Target
+lassign [balance_target $groups] target gate_name
+utl::info FLW 960 [format "clk_core balance target %.3f ns at the slow corner, %d gates onto their taps" $target $bypassed]
 
 # Pads cut back: the last stages go while the group's latest part stays at the
 # target. A group that is early gets more stages of the tap buffer (about 0.1 ns).
