@@ -41,6 +41,14 @@ mean arrival is sign-off's, with the constraints' ``sg13g2_buf_4`` driving the
 pin. The models leave that driver out, so the mean of a short tree such as
 ``clk_reg`` can lie above its most.
 
+The clock report times the block's own clock targets with the 5% derates, on
+the extraction scaled as sign-off reads each corner: the ``clk_core``
+insertion and skew over every flop and SRAM clock pin, those behind the gates
+included, at most 2.7 and 0.6 ns, and the skew of each ``dqs_in`` tree, at
+most 0.5 ns.
+
+.. include:: integration_clock_targets.rst
+
 Port timing
 -----------
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock, port, model and power tables of the integration notes, from a sign-off run and its views (from the project root)."""
+"""Clock, port, model and power tables of the integration notes, from a sign-off run, its views and the clock report (from the project root)."""
 
 import argparse
 import json
@@ -129,6 +129,39 @@ def clock_rows(report, signoff, views):
             arrival = figure(report, f"clock_arrival_{clock}_func_{full}_ns", signoff / "report.json")
             if paths and arrival is not None:
                 rows.append([f"``{clock}``", label, f"{paths[0]:.3f}", f"{paths[1]:.3f}", f"{arrival:.3f}"])
+    return rows
+
+
+# Clock targets from the clock report of the same layout, on the extraction
+# scaled as sign-off reads each corner
+
+CLOCK_REPORT_CORNERS = [("slow", "slow", "1.12"), ("fast", "fast", "0.88")]
+LANES = 5
+
+
+def clock_report_rows(reports, database):
+    rows = []
+    for label, short, factor in CLOCK_REPORT_CORNERS:
+        path = reports / f"clock_report_{short}.txt"
+        if not path.is_file():
+            lack(f"{path} missing")
+            continue
+        text = path.read_text()
+        if not re.search(rf"^DATABASE {re.escape(database)}$", text, re.M):
+            lack(f"{path} is not a report of {database}")
+            continue
+        if not re.search(rf"^PARASITICS {short} extract_parasitics, capacitance x{re.escape(factor)}$", text, re.M):
+            lack(f"{path} was not timed on the extraction scaled by {factor}")
+            continue
+        figures = dict(re.findall(rf"^FIGURE (\S+) {short} ([-0-9.]+) ", text, re.M))
+        names = ["clk_core_insertion_ns", "clk_core_skew_ns"] + [f"dqs_in_{lane}_skew_ns" for lane in range(LANES)]
+        absent = [name for name in names if name not in figures]
+        if absent:
+            lack(f"{', '.join(absent)} missing from {path}")
+            continue
+        strobe = max(float(figures[f"dqs_in_{lane}_skew_ns"]) for lane in range(LANES))
+        rows.append([label, f"{float(figures['clk_core_insertion_ns']):.3f}", f"{float(figures['clk_core_skew_ns']):.3f}",
+                     f"{strobe:.3f}"])
     return rows
 
 
@@ -315,6 +348,9 @@ def main():
     parser.add_argument("--views", default="build/views", help="views of the same layout")
     parser.add_argument("--views-check", default="build/views_check", help="views check of the same views")
     parser.add_argument("--run", required=True, help='the run that made both, for example "run 10"')
+    parser.add_argument("--reports", default="build/reports", help="clock report of the same layout")
+    parser.add_argument("--report-db", default="build/flow/results/ihp-sg13g2/kulan_ddrc/eco/6_final.odb",
+                        help="the database that the clock report read")
     parser.add_argument("--output", default="doc")
     arguments = parser.parse_args()
     signoff, views, output, run = Path(arguments.signoff), Path(arguments.views), Path(arguments.output), arguments.run
@@ -324,10 +360,11 @@ def main():
 
     # Every figure first, so that a missing one leaves the old files alone
     report = read_report(signoff)
-    clocks, ports, power, drop, load = [], [], [], [], None
+    clocks, targets, ports, power, drop, load = [], [], [], [], [], None
     models = model_rows(Path(arguments.views_check))
     if report is not None:
         clocks = clock_rows(report, signoff, views)
+        targets = clock_report_rows(Path(arguments.reports), arguments.report_db)
         ports = port_rows(signoff)
         power = power_rows(report, signoff / "report.json")
         load = workload(report, signoff / "report.json")
@@ -343,6 +380,9 @@ def main():
         list_table(f"Clock insertion inside the block, {run} (ns)",
                    ["clock", "corner", "least, pin to register", "most, pin to register", "mean arrival, port budgets"],
                    clocks)])
+    write(output / "integration_clock_targets.rst", f"{arguments.reports} of {arguments.report_db} ({run})", [
+        list_table(f"Clock targets inside the block, {run} clock report, 5% derates (ns)",
+                   ["corner", "``clk_core`` insertion", "``clk_core`` skew", "worst ``dqs_in`` tree skew"], targets)])
     write(output / "integration_ports.rst", f"{signoff} ({run})", [
         list_table(f"Port timing as the block sees it, {run} sign-off (ns)",
                    ["pins", "budget", "check", "slow", "typical", "fast"], ports)])

@@ -34,15 +34,17 @@ lane-table:
 	scripts/lane_table.sh "$(TABLE_RUN)"
 
 # Clock, port, model, power and drop tables of the integration notes
-# (doc/integration_clocks.rst, _ports.rst, _models.rst, _power.rst), from the sign-off run
-# FIGURE_SIGNOFF, the views FIGURE_VIEWS of the same layout and their check; FIGURE_RUN
-# names the run
+# (doc/integration_clocks.rst, _clock_targets.rst, _ports.rst, _models.rst, _power.rst), from
+# the sign-off run FIGURE_SIGNOFF, the views FIGURE_VIEWS of the same layout and their check,
+# and the clock report in REPORT_DIR of FIGURE_REPORT_DB; FIGURE_RUN names the run
 FIGURE_SIGNOFF ?= build/signoff/kulan_ddrc
 FIGURE_VIEWS ?= build/views
+FIGURE_REPORT_DB ?= build/flow/results/ihp-sg13g2/kulan_ddrc/eco/6_final.odb
 FIGURE_FAULT_DIR = build/figures_fault
 
 integration-figures:
-	python3 scripts/integration_figures.py --signoff $(FIGURE_SIGNOFF) --views $(FIGURE_VIEWS) --run "$(FIGURE_RUN)"
+	python3 scripts/integration_figures.py --signoff $(FIGURE_SIGNOFF) --views $(FIGURE_VIEWS) --reports $(REPORT_DIR) \
+	    --report-db $(FIGURE_REPORT_DB) --run "$(FIGURE_RUN)"
 
 # The tables must not be written from a copy of the sign-off run without its
 # typical timing report

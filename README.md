@@ -257,8 +257,9 @@ Open (nothing is on the pending list):
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; top `kulan_ddrc.v` |
-| `tb/` | testbench, DRAM model, reference model |
-| `eco/` | release 2.2's patches of the RTL and the testbench, and the make targets of the patched copy and the ECO layout |
+| `tb/` | testbench, DRAM model, reference model (locked) |
+| `testbench/` | the tests added since the testbench was locked, as a patch that `make` applies to a copy, and its make targets |
+| `eco/` | release 2.2's register port ECO: its patches and make targets, outside the build and CI (they run at commit `ed244b0`, with `flow/register_eco_*.tcl`, `scripts/eco_*` and `signoff/kulan_ddrc_eco.toml`) |
 | `model/` | Murphi models of the ordering protocol and the issue pipeline |
 | `constraints/` | SDC for both modes |
 | `flow/` | ORFS configuration and the floorplan, grid, scan, port band, clock, lane, repair, ECO and view scripts |
@@ -277,22 +278,21 @@ SG13G2 platform, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and, for
 
 | command | does |
 |---|---|
-| `make ci` | the test command: reset check, elaboration stop, function checks with coverage and mutants, the flow through placement, early sign-off, floorplan check and scan flush, each with its fault case |
+| `make ci` | the test command: reset check, elaboration stop, function checks with coverage and mutants on the patched testbench, each mended defect failing its test, the flow through placement, early sign-off, floorplan check and scan flush, each with its fault case |
 | `make bench` | lock, design and bench checks of `signoff` |
+| `make bench-source` | `build/bench_source`: `rtl/` and `tb/` with `testbench/testbench.patch`, which the sign-off configuration reads |
+| `make bench-patched` | the patched testbench's twelve runs outside sign-off (`scripts/bench_patched.sh`; `RUNS` picks some, `BENCH_RTL_PATCH` patches the RTL copy) |
+| `make bench-defects-fault` | each of the four mended RTL defects put back into a copy of `rtl/` (`tests/cases/rtl_defects`) must fail its run on its own test and nothing else |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow, each stage rerun when the content of its inputs changes |
 | `make eco` | up to three repair rounds on the routed database, each on the extraction of the round before, scaled as sign-off reads it, routing again only the nets that it changed; then the final report and GDS of the eco variant |
-| `make signoff` | release 2.1 from a clean checkout to the ECO's GDS, then `signoff run --record`, the clock and lane reports, the scan flush, the reset check and their fault cases; then release 2.2: `make register-eco`, the patched RTL's synthesis, `signoff run signoff/kulan_ddrc_eco.toml --record` and the ECO's checks |
-| `make register-eco` | release 2.2: the register port change made from spare cells on release 2.1's final database, its nets routed on a scratch copy from DEF with every other net held, spliced into the database, then the final report and GDS of the register_eco variant |
-| `make eco-source`, `eco-synth`, `eco-bench` | the patched copy of the sources under `build/eco/source`, its synthesis for equivalence, and its testbench |
-| `make register-eco-checks`, `register-eco-wiring`, `register-eco-compare` | clock and lane reports, scan flush and reset check of release 2.2; its wiring against release 2.1's (supply shapes, held nets, changed layers); its lane figures and strobe skews within 2 ps of release 2.1's |
-| `make eco-picture`, `make eco-timing` | `runs/register_eco.png`, and the worst slack on each changed net before and after |
-| `make views` | GDS, LEF, netlist, SPEF, late and early Liberty per corner and SDC per mode and corner of the release 2.2 layout (`VIEW_RESULTS` names another) in `build/views/`, without running the flow |
+| `make signoff` | the layout from a clean checkout to the ECO's GDS, then `signoff run --record`, the clock and lane reports, the scan flush, the reset check and their fault cases |
+| `make views` | GDS, LEF, netlist, SPEF, late and early Liberty per corner and SDC per mode and corner of the final layout (`VIEW_RESULTS` names another) in `build/views/`, without running the flow |
 | `make views-check`, `views-check-fault`, `views-check-model-fault` | reads the views back against the sign-off run of the same layout; the fault cases move one LEF pin, and shorten one input's setup arcs by 50 ps |
 | `make lane-table` | `doc/lane_table.rst` from the lane report at three corners (`TABLE_RUN` names the run) |
 | `make integration-figures` | the clock, port, model and power tables of the integration notes from the sign-off run, the views and their check (`FIGURE_RUN` names the run) |
-| `make clock-report`, `make lane-report` | clk_core insertion and skew, strobe tree skew, lane launch spread, window and capture slack, one session per corner (`REPORT_DB` names the database) |
+| `make clock-report`, `make lane-report` | clk_core insertion and skew, strobe tree skew, lane launch spread, window and capture slack, one session per corner on the extraction scaled as sign-off reads it (`REPORT_DB` names the database) |
 | `make scan-flush` | flushes all 14 chains at 25 MHz in Icarus on a database's netlist (`SCAN_DB`) |
-| `make clock-report-fault`, `lane-report-fault`, `scan-flush-fault`, `check-floorplan-bad`, `reset-x-fault`, `integration-figures-fault`, `register-eco-wiring-fault`, `register-eco-compare-fault`, `eco-source-fault`, `eco-bench-fault` | each own check on a broken input, which it must fail |
+| `make clock-report-fault`, `lane-report-fault`, `scan-flush-fault`, `check-floorplan-bad`, `reset-x-fault`, `integration-figures-fault`, `bench-source-fault`, `bench-defects-fault` | each own check on a broken input, which it must fail |
 | `make lookahead-stop` | the RTL must stop elaboration for `LOOKAHEAD` 2 and go through at 1 |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design against the frozen outline, the floorplan and the scan targets |
