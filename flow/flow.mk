@@ -22,6 +22,7 @@ CTS_INPUTS = flow/clock_spine.tcl flow/clock_balance.tcl flow/post_cts.tcl
 GRT_INPUTS = flow/global_route.tcl
 ROUTE_INPUTS = flow/finish.mk
 ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/eco.mk
+ECO_LAST_INPUTS = flow/eco_extract_signoff.tcl flow/eco_macro_drive.tcl flow/eco.mk
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOOR_CHECK = openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
@@ -86,7 +87,7 @@ include flow/eco.mk
 ECO_EXTRACT = $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl
 ECO_ROUND = $(ECO_ORFS) NUM_CORES=8 RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/ECO.sha
+$(ECO_RESULTS)/eco_3.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/ECO.sha
 	rm -rf $(ECO_RESULTS)
 	$(ECO_EXTRACT) ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_STEM=eco_before RUN_LOG_NAME_STEM=6_0_eco_extract run
 	$(ECO_ROUND) ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_STEM=eco_before ECO_OUTPUT=$(ECO_RESULTS)/eco_1.odb \
@@ -96,6 +97,17 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/ECO.sha
 	    RUN_LOG_NAME_STEM=6_0_eco_2 run
 	$(ECO_EXTRACT) ECO_INPUT=$(ECO_RESULTS)/eco_2.odb ECO_STEM=eco_2 RUN_LOG_NAME_STEM=6_0_eco_extract_3 run
 	$(ECO_ROUND) ECO_INPUT=$(ECO_RESULTS)/eco_2.odb ECO_STEM=eco_2 ECO_OUTPUT=$@ RUN_LOG_NAME_STEM=6_0_eco_3 run
+	test -f $@
+
+# Last stage: macro outputs near their capacitance limit, on the extraction
+# that sign-off makes with the kit's rules
+ECO_EXTRACT_SIGNOFF = $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract_signoff.tcl
+ECO_MACRO_DRIVE = $(ECO_ORFS) NUM_CORES=8 RUN_SCRIPT=$(CURDIR)/flow/eco_macro_drive.tcl
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_3.odb $(STAMPS)/ECO_LAST.sha
+	$(ECO_EXTRACT_SIGNOFF) ECO_INPUT=$(ECO_RESULTS)/eco_3.odb ECO_STEM=eco_3_signoff RUN_LOG_NAME_STEM=6_0_eco_extract_signoff run
+	$(ECO_MACRO_DRIVE) ECO_INPUT=$(ECO_RESULTS)/eco_3.odb ECO_STEM=eco_3_signoff ECO_OUTPUT=$@ \
+	    RUN_LOG_NAME_STEM=6_0_eco_macro_drive run
 	test -f $@
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 

@@ -133,7 +133,7 @@ Closed:
   on taps of their own and a balance step on the built trees, each write
   lane built as one timing unit on its own clock root with its cells fixed
   on the free sites nearest its pins before legalization, detailed routing
-  with no violation, antenna repair, and an ECO of up to three rounds, each
+  with no violation, antenna repair, and an ECO of up to four rounds, each
   repairing on the extraction of the layout before it, scaled as sign-off
   reads it (macro outputs over their capacitance limit buffered at the pin,
   the strobe trees' latest inverter clones sized up while the skew falls),
@@ -284,7 +284,7 @@ SG13G2 platform, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and, for
 | `make bench-patched` | the patched testbench's twelve runs outside sign-off (`scripts/bench_patched.sh`; `RUNS` picks some, `BENCH_RTL_PATCH` patches the RTL copy) |
 | `make bench-defects-fault` | each of the four mended RTL defects put back into a copy of `rtl/` (`tests/cases/rtl_defects`) must fail its run on its own test and nothing else |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow, each stage rerun when the content of its inputs changes |
-| `make eco` | up to three repair rounds on the routed database, each on the extraction of the round before, scaled as sign-off reads it, routing again only the nets that it changed; then the final report and GDS of the eco variant |
+| `make eco` | up to four repair rounds on the routed database, each on the extraction of the round before, scaled as sign-off reads it, routing again only the nets that it changed; then the final report and GDS of the eco variant |
 | `make signoff` | the layout from a clean checkout to the ECO's GDS, then `signoff run --record`, the clock and lane reports, the scan flush, the reset check and their fault cases |
 | `make views` | GDS, LEF, netlist, SPEF, late and early Liberty per corner and SDC per mode and corner of the final layout (`VIEW_RESULTS` names another) in `build/views/`, without running the flow |
 | `make views-check`, `views-check-fault`, `views-check-model-fault` | reads the views back against the sign-off run of the same layout; the fault cases move one LEF pin, and shorten one input's setup arcs by 50 ps |
