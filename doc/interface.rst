@@ -138,9 +138,10 @@ returns the ID as given and has no other way to tell two reads apart.
 Acceptance and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``req_ready`` falls when the queue of the request's rank and direction for that
-core is full (32 entries in SRAM and the look-ahead entries). Writes waiting
-for data can also hold it low (see Writes). A port that stops taking read data
+``req_ready`` falls when a request of the core finds the queue of its rank and
+direction full (32 entries in SRAM and the look-ahead entries), and it then
+holds all of that core's requests until the queue has room. Writes waiting for
+data can also hold it low (see Writes). A port that stops taking read data
 (``rd_ready`` low) holds up only its own reads: the read-line store keeps up to
 four lines per rank for each core, and further reads of that core wait in their
 queues.

@@ -152,9 +152,9 @@ window bit also needs a multiplexer, and the candidate logic grows with the
 square of the window. At 1 the design has 41,323 standard cells and the eight
 SRAMs after synthesis, and 47,190 instances after placement (run 3). With the
 clock gates of section Clock gating, the enable logic in front of the groups
-that a gate loads exactly is gone, and synthesis gives 38,340 standard cells
-(654,318 um2, against 41,323 cells and 677,642 um2 in release 1.1). The table
-below is taken from the synthesized netlist of run 16, commit ``0aecf10``.
+that a gate loads exactly is gone, and synthesis gives 38,394 standard cells
+(653,208 um2, against 41,323 cells and 677,642 um2 in release 1.1). The table
+below is taken from the synthesized netlist of run 24, commit ``020b4aa``.
 Cells that synthesis left unnamed inside a flattened unit are counted with the
 unit whose cells they drive, or failing that the unit that drives them.
 
@@ -804,11 +804,11 @@ Each group loses pad stages while its latest part stays at the target, or
 gains stages of the tap buffer if it is early, and each gate that is still
 early gets ``sg13g2_buf_2`` stages in front of its clock pin, in two rounds.
 The insertion and skew targets (2.7 ns and 0.6 ns) count every flop and SRAM
-clock pin, behind the gates too. On the routed layout of run 19 the
-insertion is 2.454 ns and the skew 0.357 ns at the slow corner (1.116 and
-0.153 ns fast), and sign-off reads 47.91 mW on the workload run, of which
-27.78 mW in the clock network and 14.24 mW in the flops (run 16: 2.442 and
-0.333 ns, 48.04 mW).
+clock pin, behind the gates too. On the routed layout of run 26, with the
+extraction scaled as sign-off reads each corner, the insertion is 2.518 ns
+and the skew 0.402 ns at the slow corner (1.101 and 0.153 ns fast), and
+sign-off reads 48.59 mW on the workload run, of which 28.49 mW in the clock
+network and 14.25 mW in the flops.
 
 The kit's gate is on the platform's dont-use list, so the flow's repairs
 never size, clone or remove it; they only buffer around it, and the tree
@@ -928,7 +928,7 @@ north band               2100 x 194      10,951      34 x 2 64
 total                                    43,817             283
 ======================== =============== =========== ====== ========
 
-The 283 clusters hold 4,528 cells and 55,969 um2, which is 11.9% of the
+The 283 clusters hold 4,528 cells and 55,969 um2, which is 11.8% of the
 netlist's standard cells, 8.6% of their area and 1.9% of the core. The
 placed design of run 24 is at 55.6% utilization, 1.9 points of it spares. Its
 farthest logic cell outside the channels is 96.2 um from a tie-high and at

@@ -1,3 +1,85 @@
+Release 2.3
+===========
+
+Release 2.3 of kulan_ddrc is a new layout of the RTL with four defects of
+release 2.2 mended. Each broke a rule of "Interface of kulan_ddrc" with legal
+register values, and each mend has a test in the testbench patch that fails
+with the defect put back. Release 2.2's register port change is part of the
+RTL now. Run 26 was signed off with ``signoff`` in ``func`` and ``shift`` at
+the slow, typical and fast corners: SIGNOFF PASS with nothing on the pending
+list. The views, their check, the lane table and the integration figures come
+from run 26's layout.
+
+The mends
+---------
+
+================================ ==================================================
+defect                           mend
+================================ ==================================================
+``reg_ack`` could rise while     the core reset also clears the two ``clk_reg``
+``rst_core_n`` was low, when the stages of the acknowledge, so the access
+acknowledge was in its           completes after the reset
+``clk_reg`` stages
+an extra strobe edge in the      the fall counter is held clear while the gate is
+first core cycle of a read gate  closed, and a lane that holds an entry at time-up
+shifted every following          after the four words flushes all five FIFOs
+back-to-back read of its lane
+a realigned line with clean      ``ECC_ADDRESS`` loads on a beat with an
+data loaded ``ECC_ADDRESS`` and  uncorrectable syndrome only
+set STATUS[3]
+with tREFI 24 and tRFC 15 a read a read passed over while it waits for the refresh
+behind two write streams waited  lockout claims the write hold, as one waiting for
+for all of them                  tWTR does
+================================ ==================================================
+
+A register access that the core reset catches before ``reg_ack`` is now
+performed again after the reset. The interface says so.
+
+The layout
+----------
+
+Every mask changes. The outline, the pins and the supply grid are made by
+the same scripts as before. The netlist places 283 spare clusters (285 in
+release 2.2), since the spare plan follows where the logic lies, and no
+spare is in use. Two flow changes came with the release. The clock balance
+moves a clock gate whose own tree sets the balance target onto its tap, so
+that one wide gate no longer delays the whole tree (run 24 read 2.710 ns of
+``clk_core`` insertion at slow without it). The ECO ends with a stage that
+buffers every macro output within 3% of its capacitance limit on sign-off's
+extraction (run 25 failed sign-off on one SRAM output at 64.33 fF). The
+clock report now times the slow and fast corners on the extraction scaled as
+sign-off reads them.
+
+Against release 2.2 (run 23):
+
+=============================== ============ ============
+figure                          release 2.2  release 2.3
+=============================== ============ ============
+power, workload run (mW)        47.91        48.59
+setup slack, slow (ns)          +0.107       +0.128
+hold slack, every mode (ns)     +0.061       +0.064
+window setup, slow (ns)         0.141        0.131
+window hold, slow (ns)          0.098        0.095
+capture setup, slow (ns)        1.469        1.501
+capture hold, slow (ns)         1.696        1.713
+port register skew, slow (ns)   0.187        0.205
+synthesized cells               38,340       38,394
+placed cells                    54,520       54,744
+=============================== ============ ============
+
+The clock report of release 2.2 read nominal parasitics (insertion 2.448 ns
+and skew 0.347 ns at slow), so its clock figures are not in the table.
+Release 2.3 reads 2.518 ns of ``clk_core`` insertion and 0.402 ns of skew at
+slow on the scaled extraction, and at most 0.035 ns of strobe tree skew.
+
+For the chip
+------------
+
+The chip takes every view of release 2.3 again: the netlist, the LEF, the
+SPEF of each corner, the GDS, the timing models and the constraints. The
+outline is frozen and the floorplan script places every pin at a fixed
+location, but the LEF was not compared with release 2.2's.
+
 Release 2.2
 ===========
 

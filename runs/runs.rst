@@ -231,3 +231,13 @@ is the core. Overflow and DRC are blank where the stage was not reached.
      - 0
      - 2.95
      - 54,520 routed
+   * - :doc:`run24_rtl_defects`
+     - four defects mended, release 2.2's register change in the RTL (runs 24 to 26), commit ``d4de184``
+     - SIGNOFF PASS for release 2.3 (run 26); run 24 missed the clock insertion target, run 25 one SRAM output's capacitance
+     - +0.128
+     - 0
+     - 0.064
+     - 0
+     - 0
+     - 2.95
+     - 54,744 placed

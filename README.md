@@ -10,36 +10,36 @@ on a fifth lane, and each lane captures its read data on a gated strobe. The
 block is one flat level, `kulan_ddrc`, with eight `RM_IHPSG13_2P_256x32_c2_bm_bist`
 SRAMs.
 
-![Placement of kulan_ddrc, run 23 (release 2.2): the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine and its taps, the clock gates as white dots, the five lane clock roots, and the spare clusters as crosses](runs/placement.png)
+![Placement of kulan_ddrc, run 25 (release 2.3): the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine and its taps, the clock gates as white dots, the five lane clock roots, and the spare clusters as crosses](runs/placement.png)
 
-**Release 2.2, signed off.** Release 2.2 is release 2.1's layout with one
-metal-only change: `ECC_ADDRESS` keeps the first uncorrectable line after
-the core reset or the last `ERROR_CLEAR`, and the new `STATUS[3]` says that
-it holds one ("Interface of kulan_ddrc", section Register port). The new
-flag and its logic are five of release 2.1's spare cells, joined by metal:
-no cell was added, removed, moved or resized, and only the 19 nets of the
-change were routed again (`make register-eco`). Run 22, one `make signoff`
-on an empty build folder, rebuilt release 2.1 with the same figures as run
-21 and gave **SIGNOFF PASS** for it; its ECO layout failed on three Metal2
-spacing errors, fixed in commit `b9ba566`, and run 23 made the ECO layout
-again on that build. Its own sign-off configuration
-(`signoff/kulan_ddrc_eco.toml`) gives **SIGNOFF PASS** in `func` and `shift`
-at every corner, with the frozen check against release 2.1 passing, nothing
-pending, and the same power (47.91 mW), slack, clock and lane figures as
-release 2.1. Afterwards `signoff run --release` of that configuration on the
-same build passed 31 checks, lock and record among them. The patched RTL and testbench are patches in `eco/`, applied to
-a copy under `build/`, and the locked testbench still passes on release
-2.1. The release note (`doc/release.rst`) and the run record
-(`runs/run22_register_eco.rst`) give the spares, nets and masks.
+**Release 2.3, signed off.** Release 2.3 is a new layout of the RTL with four
+defects of release 2.2 mended, each found with legal register values at the
+ports ("Design review", rows R6-1 to R6-4): `reg_ack` could rise during the
+core reset, an extra strobe edge in the first core cycle of a read gate
+shifted every following back-to-back read of its lane, a realigned line with
+clean data loaded `ECC_ADDRESS`, and with tREFI 24 and tRFC 15 a read behind
+two write streams waited for all of them. Release 2.2's register port change
+is now part of the RTL. Each mend has a test in the testbench patch
+(`testbench/testbench.patch`), which fails with that defect put back (`make
+bench-defects-fault`). Run 24 built the layout and passed every sign-off
+check, but its clock report read a `clk_core` insertion of 2.710 ns at the
+slow corner, over the 2.7 ns target: one clock gate with a wide tree set the
+balance target for the whole tree. The balance step now moves such a gate
+onto its tap, and run 25 rebuilt the layout from the clock tree stage with
+that fix. Its sign-off gives **SIGNOFF PASS** in `func` and `shift` at every
+corner with nothing pending, at 48.59 mW, with +0.128 ns of setup and +0.064 ns of hold slack and a `clk_core` insertion of 2.518 ns at slow. The release note (`doc/release.rst`)
+and the run record (`runs/run24_rtl_defects.rst`) give the details.
 
-![Release 2.2's change, run 23: the register port with only the changed nets' wires, the flag's flop cluster at the left, the clock gate's NOR2 in the middle and the read mux at the right](runs/register_eco.png)
+Release 2.2 (run 23, commit `ed244b0`) made the register port change in
+metal on release 2.1's layout, from five spare cells. Its patches, scripts
+and sign-off configuration stay in the tree, outside the build and CI, and
+run at that commit.
 
-Release 2.1 (runs 21 and 22, commit `a4f2177` and `5df3f31`) added 285
-clusters of spare cells (4,560 cells, 56,364 um2) to the layout of release
-2.0, so that a functional fix costs only metal and via masks. Its RTL,
-testbench and constraints are those of release 2.0. The gated RTL ran in
-lockstep with release 1.1's ungated RTL under all twelve testbench runs with
-no mismatch (`make lockstep`, review row R4-10).
+Release 2.1 (runs 21 and 22, commits `a4f2177` and `5df3f31`) added spare
+cell clusters to the layout of release 2.0, so that a functional fix costs
+only metal and via masks. The gated RTL of release 2.1 ran in lockstep with
+release 1.1's ungated RTL under all twelve testbench runs with no mismatch
+(`make lockstep`, review row R4-10).
 
 Release 2.0 (run 19, commit `c86467d`) gates the clock of 4,790 of the 7,180
 `clk_core` flops through 101 clock gates, which took the power from 93.25 mW
@@ -50,54 +50,51 @@ is rebuilt from commit `6dc53ef`, and its views from commit `6c2c81f`.
 
 ## Targets
 
-Every figure below comes from run 21 (`runs/run21_spare_cells.rst`): one
-`make signoff` from a clean checkout of commit `a4f2177`, which built the
-layout from the sources, judged it with `signoff run` in `func` and
-`shift` at the slow, typical and fast corners, and ran the project's reports
-on the final database. Run 22 rebuilt it on commit `5df3f31` with every
-recorded sign-off figure equal, and release 2.2 (run 23) has the same
-figures at the precision shown here, except clk_core skew at slow (0.347 ns) and the mutants of its patched RTL (29 of 30, 19 of 20).
-The views, their check, the lane table and the integration figures were
-made from run 23's layout afterwards, without rebuilding it, by the scripts
-of the commit that added them to the documents. Figures of release 1.1 (run 12) are given where the
-release changed them.
+Every figure below comes from run 26 (`runs/run24_rtl_defects.rst`): the
+layout of runs 24 and 25 with the last ECO stage of commit `d4de184`, then
+one `make signoff` on that commit, which judged it with `signoff run` in
+`func` and `shift` at the slow, typical and fast corners and ran the
+project's reports on the final database. The views, their check, the lane
+table and the integration figures were made from the same layout
+afterwards. Figures of release 2.2 (run 23) and release 1.1 (run 12) are
+given where they changed.
 
-| target | limit | measured (run 21; run 19 where marked) | source |
+| target | limit | measured (run 26) | source |
 |---|---|---|---|
-| power, typical corner, workload run | at most 60 mW | 47.91 mW: clock network 27.79, flops 14.24, logic 1.98, SRAMs 3.90 (release 1.1: 93.25 mW, of which 49.02, 38.35, 1.99, 3.90) | signoff |
-| setup, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | met: +0.107 ns slow (release 2.0: +0.132), +0.162 ns typical, +0.167 ns fast | signoff |
-| hold, every corner and mode, ports included | met | `func` +0.090 ns fast, +0.098 ns slow; `shift` +0.061 ns fast (release 2.0: +0.063) | signoff |
-| write lanes against the 0.4 ns window at the pins | met | setup +0.141, hold +0.098 ns slow (release 2.0: +0.132, +0.101); +0.162, +0.194 typical; +0.167, +0.244 fast | signoff, lane report |
-| write lane spread, every corner | at most 0.8 ns | 0.172 to 0.186 ns slow (release 2.0: 0.174 to 0.184), 0.108 to 0.115 ns typical, 0.074 to 0.078 ns fast | lane report |
-| read capture (DQ valid 2.2 ns each side) | met at every corner | setup slack at least 1.469 ns slow (release 2.0: 1.519), hold at least 1.696 ns (1.783) | lane report |
+| power, typical corner, workload run | at most 60 mW | 48.59 mW: clock network 28.49, flops 14.25, logic 1.96, SRAMs 3.90 (release 2.2: 47.91; release 1.1: 93.25) | signoff |
+| setup, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | met: +0.128 ns slow (release 2.2: +0.107), +0.158 ns typical, +0.165 ns fast | signoff |
+| hold, every corner and mode, ports included | met | `func` +0.078 ns fast, +0.095 ns slow; `shift` +0.064 ns fast (release 2.2: +0.061) | signoff |
+| write lanes against the 0.4 ns window at the pins | met | setup +0.131, hold +0.095 ns slow (release 2.2: +0.141, +0.098); +0.158, +0.192 typical; +0.165, +0.243 fast | signoff, lane report |
+| write lane spread, every corner | at most 0.8 ns | 0.170 to 0.190 ns slow (release 2.2: 0.172 to 0.186), 0.107 to 0.118 ns typical, 0.073 to 0.080 ns fast | lane report |
+| read capture (DQ valid 2.2 ns each side) | met at every corner | setup slack at least 1.501 ns slow (release 2.2: 1.469), hold at least 1.713 ns (1.696) | lane report |
 | burst interval, all ranks loaded, each mix | at most 20 core cycles | 20 (reads, writes, mixed) | bench |
 | read return, port ready | at most 11 core cycles | 7 (bypass), 10 through the read-line SRAM | bench |
-| clk_core insertion delay, every flop and SRAM pin, behind the gates too | at most 2.7 ns | 2.448 ns slow, 1.105 ns fast (release 2.0: 2.454, 1.116) | clock report |
-| clk_core skew, the same sinks | at most 0.6 ns | 0.348 ns slow, 0.138 ns fast | clock report |
-| port registers against the mean clock arrival | 300 ps | 0.187 ns slow (clk_core) | signoff clocks |
-| dqs_in tree skew | at most 0.5 ns | at most 0.029 ns slow (release 2.0: 0.023), 0.023 ns fast (release 2.0: 0.023) | clock report |
+| clk_core insertion delay, every flop and SRAM pin, behind the gates too | at most 2.7 ns | 2.518 ns slow, 1.101 ns fast, on the extraction scaled as sign-off reads each corner (run 24, before the balance fix: 2.710 ns slow) | clock report |
+| clk_core skew, the same sinks | at most 0.6 ns | 0.402 ns slow, 0.153 ns fast | clock report |
+| port registers against the mean clock arrival | 300 ps | 0.205 ns slow (clk_core; release 2.2: 0.187) | signoff clocks |
+| dqs_in tree skew | at most 0.5 ns | at most 0.035 ns slow, 0.027 ns fast (release 2.2 on nominal parasitics: 0.029, 0.023) | clock report |
 | command, address, CS, CKE | valid 10 ns each side of ck_out | met at every corner | signoff |
-| requestor ports | 3.3 ns in and out | met (run 19: worst input 0.218 ns of setup slack at slow) | signoff |
+| requestor ports | 3.3 ns in and out | met | signoff |
 | register port | 20 ns in and out | met | signoff |
 | outline | die at most 3,022,100 um2 | 2120.64 x 1425.06 um (3,022,039 um2), frozen | signoff goals |
-| utilization | 53% at the start | 52.1% at the floorplan (run 19), 55.6% placed with the spares, 60.3% routed | floorplan log, signoff |
-| static IR drop | 3% per rail | 0.092% (1.10 mV), supplies on the TopMetal1 pins | signoff |
-| slew, capacitance, fanout | Liberty limits | met (figures of run 19: worst slew 0.471 ns at an SRAM `A_DIN`, limit 0.595; capacitance 54.8 fF, limit 64; fanout 8, limit 8) | signoff |
-| clock slew | 150 ps | 76.8 ps (release 2.0: 72.9) | signoff |
+| utilization | 53% at the start | 55.6% placed with the spares, 60.5% routed | floorplan check, signoff |
+| static IR drop | 3% per rail | 0.087% (1.05 mV), supplies on the TopMetal1 pins | signoff |
+| slew, capacitance, fanout | Liberty limits | met: worst slew 0.526 ns at an SRAM `A_DIN` (limit 0.595), capacitance 50.96 fF at an SRAM `B_DOUT` (limit 64), fanout 8 (limit 8) | signoff |
+| clock slew | 150 ps | 76.2 ps | signoff |
 | DRC, LVS, antennas, routing | clean | clean (the kit's extra rules and density not run) | signoff |
-| size | about 31,000 cells (estimate corrected in the specification) | 38,340 synthesized, 54,520 routed with 4,560 spare cells (release 2.0: 50,000) | signoff |
+| size | about 31,000 cells (estimate corrected in the specification) | 38,394 synthesized, 54,744 placed with 4,528 spare cells | signoff |
 | coverage | 90% of lines and branches | 100% of lines, 98.5% of branches | signoff |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | signoff |
 | timing models against sign-off, every port check with an arc, three corners | at most 10 ps optimistic | none above sign-off over 5,382 port checks (release 1.1's models: 0.206 ns, run 13) | views check |
 
-Lane windows and capture at each corner, from the lane report on run 21's
+Lane windows and capture at each corner, from the lane report on run 26's
 final database (the full table is in the integration notes):
 
 | corner | launch spread (ns) | window setup slack (ns) | window hold slack (ns) | capture setup slack (ns) | capture hold slack (ns) |
 |---|---|---|---|---|---|
-| slow | 0.172 to 0.186 | 0.141 | 0.098 | 1.469 | 1.696 |
-| typical | 0.108 to 0.115 | 0.162 | 0.194 | 1.701 | 1.856 |
-| fast | 0.074 to 0.078 | 0.167 | 0.244 | 1.829 | 1.953 |
+| slow | 0.170 to 0.190 | 0.131 | 0.095 | 1.501 | 1.713 |
+| typical | 0.107 to 0.118 | 0.158 | 0.192 | 1.722 | 1.868 |
+| fast | 0.073 to 0.080 | 0.165 | 0.243 | 1.839 | 1.961 |
 
 Each figure is the worst over the five lanes; the launch spread has the
 designed quarter-cycle offset of DQS removed.
@@ -109,102 +106,96 @@ Closed:
   unit and the clock gating section), interface description, review table,
   model description, integration notes and release note, all in `doc/`.
 - Full RTL with `LOOKAHEAD` 1. **RTL freeze at commit `856115d`**; since
-  then the stop at elaboration for `LOOKAHEAD` above 1 (R3-6), and the clock
+  then the stop at elaboration for `LOOKAHEAD` above 1 (R3-6), the clock
   gates of release 2.0 (commit `0aecf10`), because the power report of
-  release 1.1 put 87 of its 93 mW in the clock network and the flops. The
-  gating section had a review of its own before the RTL (rows R4 of the
-  review table).
+  release 1.1 put 87 of its 93 mW in the clock network and the flops, and
+  in release 2.3 the register port change of release 2.2 and the mends of
+  four defects that legal register values showed at the ports (rows R6 of
+  the review table, commit `020b4aa`).
 - Self-checking testbench of twelve runs with a DRAM model, a reference model
-  of per-core ordering and phase assertions, locked since release 1.2. It
-  checks every REFRESH against the staggered schedule to the tCK, and covers
-  a passed-over core on rank 3 and a register write abandoned by its reset.
-  All runs pass on the gated RTL, also from random and all-ones start states
-  and on the routed netlist (`signoff` gatesim). Coverage 100% of lines and
-  98.5% of branches; mutants 30 of 30 and 19 of 20 in control (run 19, and
-  CI).
+  of per-core ordering and phase assertions, locked since release 1.2, with
+  the tests added since then in `testbench/testbench.patch`, which `make`
+  applies to a copy: the `ECC_ADDRESS` and STATUS[3] checks of release 2.2,
+  and one test of each mended defect, which fails with its defect put back
+  (`make bench-defects-fault`, in CI). All runs pass, also on the routed
+  netlist (`signoff` gatesim). Coverage 100% of lines and 98.5% of branches;
+  mutants 30 of 30 and 19 of 20 in control (run 26, and CI).
 - Murphi models (`make model`, outside CI): every run that the RTL's window
   of one needs passes, each weakened rule breaks its property, and the window
   of two with port stalls fails as required (R3-6).
 - Stray strobe edges (R3-3, R3-4) are answered by requirements on the pad
-  ring and board in the integration notes, "Read strobes".
+  ring and board in the integration notes, "Read strobes"; an extra edge in
+  the first core cycle of a gate opening costs only its own line (R6-2).
 - The flow from synthesis to GDS inside the frozen outline: designed
   floorplan and grid, scan replacement and 14 chains, requestor port paths
   held in the north band, the placed `clk_core` spine with the clock gates
-  on taps of their own and a balance step on the built trees, each write
-  lane built as one timing unit on its own clock root with its cells fixed
-  on the free sites nearest its pins before legalization, detailed routing
-  with no violation, antenna repair, and an ECO of up to four rounds, each
-  repairing on the extraction of the layout before it, scaled as sign-off
-  reads it (macro outputs over their capacitance limit buffered at the pin,
-  the strobe trees' latest inverter clones sized up while the skew falls),
-  and routing again only the nets that it changed. Each stage is
-  saved and rerun only when the content of its inputs changes.
-- Run 21 (release 2.1; run 19 for release 2.0), one `make signoff` from a
-  clean checkout: **SIGNOFF PASS** and none pending, at 47.91 mW. The clock
+  on taps of their own and a balance step on the built trees, which moves
+  a gate whose own tree sets the target onto its tap, each write lane built
+  as one timing unit on its own clock root with its cells fixed on the free
+  sites nearest its pins before legalization, spare clusters where the
+  logic is, detailed routing with no violation, antenna repair, and an ECO
+  of three rounds, each repairing on the extraction of the layout before
+  it, scaled as sign-off reads it, and a last stage that buffers every macro
+  output within 3% of its capacitance limit on sign-off's own extraction,
+  each routing again only the nets that it changed. Each stage is saved and
+  rerun only when the content of its inputs changes.
+- Run 26 (release 2.3), the layout of runs 24 and 25 with the ECO's last
+  stage, and one `make signoff` on commit `d4de184`: **SIGNOFF PASS** and
+  none pending, at 48.59 mW; `runs/signoff.csv` holds its record. The clock
   and lane reports, the scan flush of all 14 chains and the reset check pass
   on its database, and each fails on its fault case; the whole `make
-  signoff` target ended without error.
-  Afterwards `signoff run --release` on the same build, in the project,
-  passed 30 checks, lock among them, with its record equal to
-  `runs/signoff.csv`. Run 22 (commit `5df3f31`, empty build folder) gave
-  release 2.1 again with every recorded figure equal.
+  signoff` target ended without error. Run 24's layout, before the balance
+  fix, had passed every sign-off check too but missed the clock target.
+- The clock report times the clock targets on the extraction scaled as
+  sign-off reads each corner (1.12 at slow, 0.88 at fast), as the lane
+  report does, and still fails on its fault case; its figures are in the
+  integration notes as a generated table.
+- The interface description fills the gaps and corrects the statements
+  that the design did not meet (acceptance after reset, writes waiting for
+  data, the read channel, the other beat of a word with an uncorrectable
+  beat, register reads and writes, the init timing, the rule table).
 - The write lanes against release 1.1 (rows R5 of the review table): run 16
   had left lane 2's cells where legalization pushed them (hold window 0.049
   ns, spread 0.239 ns at slow). With the cells fixed beside their pins (run
-  17) and the ECO's two new steps (runs 18 and 19), every lane window,
-  spread and read capture figure is better than release 1.1's at all three
-  corners, and the strobe tree skew at the slow corner (runs 17 to 19).
-- The gating was judged at the clock tree stage before routing (run 15):
-  the first tree missed insertion and skew (3.034 and 0.788 ns at slow), and
-  the balance step, gate taps of at most eight gates and an ungated
-  `lane_pair` brought them to 2.543 and 0.188 ns, with the power estimated
-  there at about 48 mW.
-- Hand-off views of run 23, the release 2.2 layout (`make views`), read back
-  by `make views-check`, which passes: the layout part, the netlist with its
-  SPEF and the flat constraints of each corner equal to sign-off's worst
-  slack in both modes, and no port check of the late and early models above
-  sign-off's figure; both fault cases fail as they must. The integration
-  notes say what the chip adds to the models, how it takes the write lanes
-  from the lane table, and what it takes again for release 2.2. Lane table,
-  spare list and the integration notes' clock, port, model and power tables
-  generated from run 23 and its views.
+  17) and the ECO's two steps (runs 18 and 19), every lane window, spread
+  and read capture figure is better than release 1.1's at all three
+  corners.
+- The gating was judged at the clock tree stage before routing (run 15),
+  and the balance step's late-gate move at the clock tree stage of run 24's
+  placement (target 2.600 to 2.404 ns) before run 25 was started.
+- Hand-off views of run 26 (`make views`), read back by `make views-check`,
+  which passes: the layout part, the netlist with its SPEF and the flat
+  constraints of each corner equal to sign-off's worst slack in both modes,
+  and no port check of the late and early models above sign-off's figure;
+  both fault cases fail as they must. The integration notes say what the chip adds to the
+  models, how it takes the write lanes from the lane table, and that it
+  takes every view of release 2.3 again. Lane table, spare list and the
+  integration notes' clock, clock target, port, model and power tables are
+  generated from run 26 and its views.
 - Release 1.2's timing models (run 13) and the repeat test of the build
   (run 14: two clones at different paths give the same netlist, placement
   and figures; their databases differ only in the stored paths of the RTL
   files). DR-7: global route with no overflow (`runs/congestion.png`) and the
-  crossings per macro row (run 19).
-- Release 2.1: 285 spare clusters placed by `flow/spare_cells.tcl` where
-  the logic is, held by the floorplan check (kinds, ties, open outputs,
+  crossings per macro row (run 26).
+- Spare clusters placed by `flow/spare_cells.tcl` where the logic is (283
+  in release 2.3), held by the floorplan check (kinds, ties, open outputs,
   fixed and kept, clear of the lane cones, distance), which fails on a
   removed cluster and on a floating input. The scan flush counts the spare
   flops apart, and the integration notes list every cluster.
-- Release 2.2 (runs 22 and 23): the register port ECO on release 2.1's
-  final database, from five spares, routed on a scratch copy with every
-  other net held and spliced into the database, 19 nets changed. Its
-  sign-off passes with the frozen check (base layers, pins, pin order,
-  outline, ports, TopVia1 to TopMetal2) and its goals (no cell changed, at
-  most 40 nets rerouted). `make register-eco-wiring` finds every supply
-  shape and the other 51,361 nets' wires unchanged and fails on a removed
-  supply shape; `make register-eco-compare` finds all 45 lane figures and 10
-  strobe skews equal to release 2.1's and fails on the lane fault case. The
-  scan flush passes through all 14 chains with the new flop, the reset
-  check passes on the patched RTL, and CI runs the ECO configuration's
-  lock, design, bench, coverage and mutants on the patched copy.
-- R4-10: `make lockstep` runs release 1.1's ungated RTL beside the gated RTL
-  under each of the twelve testbench runs and compares every output port in
-  every cycle: no mismatch over 440,169 `clk_core` and 80,025 `clk_reg`
-  cycles; its fault case (the configuration gate without `write_emrs`) fails
-  with 43 mismatches.
 - Own checks, each seen to fail on its fault case: reset check, elaboration
   stop, floorplan and frozen outline, scan flush, clock and lane reports,
-  view read-back (layout and timing models) and integration figures.
+  view read-back (layout and timing models), integration figures, the
+  testbench copy (a stale patch) and the mended defects (each defect put
+  back).
 
 Open (nothing is on the pending list):
-- Release 2.0's target of strobe trees at least as good as release 1.1's
-  is missed by 1 ps at the fast corner: the worst skew is 0.023 ns in
-  releases 2.0 and 2.1 against release 1.1's 0.022 ns. The ECO's strobe
-  step weighs the slow corner only (run 19 record).
-- The write lanes meet their window with 0.098 ns (hold) and 0.141 ns
+- The strobe trees are no longer at least as good as release 1.1's, a
+  target of release 2.0: the worst skew is 0.035 ns at slow and 0.027 ns at
+  fast (lane 2 and lane 3), against release 1.1's 0.030 and 0.022 ns. Those
+  figures of release 1.1 were read on nominal parasitics, and the trees were
+  not compared on the same extraction. The ECO's strobe step weighs the
+  slow corner only.
+- The write lanes meet their window with 0.095 ns (hold) and 0.131 ns
   (setup) at the slow corner, the least margin in the block; the chip's
   routing from these pins to the pads must stay matched within each lane.
 - The read capture groups of lanes 0 and 1 lie 0.4 to 0.6 mm from their
@@ -213,41 +204,41 @@ Open (nothing is on the pending list):
 - Two review cases of the gating have no run: the edge of `scan_enable`
   against the gates' latches is left to a tester rule (R4-2), and the reset
   check does not see the latches' state (R4-1). No capture cycle is checked.
-- Release 2.1's read capture slack is 16 to 87 ps lower than release 2.0's
-  (worst: lane 0 hold 1.696 against 1.783 ns at slow), against the target of
-  every lane figure within 10 ps. The cause was not traced beyond the capture
-  groups of lanes 0 and 1, which sit away from their pins (run 21 record).
-- Release 2.1's strobe tree skew at slow is 0.029 ns against release 2.0's
-  0.023 ns, within the 10 ps allowed, and its setup slack fell from +0.132 to
-  +0.107 ns.
+- The power rose from 47.91 mW (release 2.2) to 48.59 mW, 0.70 mW of it in
+  the clock network; the cause was not traced.
+- Run 26's layout was not made by one `make` from an empty build folder:
+  run 24 built it to the ECO on commit `020b4aa`, run 25 from the clock tree
+  stage on commit `c48c33b`, and run 26 added the ECO's last stage on run
+  25's third round, copied to the name that the committed rule gives it. A
+  clean build of commit `d4de184` runs the same stages in one piece; it was
+  not run.
+- The ECO's last stage buffers macro outputs only; the repair rounds' timer
+  still compares one of a pin's rise and fall loads, so another cell's pin
+  within a fraction of a femtofarad of its limit would pass them and fail
+  sign-off. Sign-off found none in run 26.
 - The spares' distance rule is checked on the placed design only, with
-  1.1 um to spare for the tie-high cells (98.9 um against 100 um); logic in
-  the macro channels is up to 140 um from a spare.
-- Release 2.2's ECO layout is run 23's, made by the ECO stages on run 22's
-  build after a fix; a clean `make signoff` of the final commit, which
-  builds both releases in one piece, was not run. The change needs new
-  Metal1 to Metal5 and Via1 to Via4 masks; routing it on fewer layers was not
-  tried (run 22 record).
-- The mutant draw of release 2.2's patched RTL leaves `read_control.v:138`
-  (`u_read.pair` never reset) alive, as release 1.1's draw did; the locked
-  testbench cannot take a test for it.
-- The views of release 2.1 were not built again beside release 2.2's, so
-  which view files the ECO changed was not checked file by file; the chip
-  is told to take the netlist, SPEF, GDS and models again.
+  3.8 um to spare for the tie-high cells (96.2 um against 100 um); logic in
+  the macro channels is up to 160 um from a spare.
+- The lockstep comparison with release 1.1's ungated RTL (`make lockstep`,
+  R4-10) was run on release 2.1's RTL. Releases 2.2 and 2.3 change what the
+  register port and the read path return in the cases that they mend, so it
+  was not run again.
+- The register port ECO of release 2.2 (`eco/`, `flow/register_eco_*.tcl`,
+  `scripts/eco_*`, `signoff/kulan_ddrc_eco.toml`) runs at commit `ed244b0`
+  only; its make targets are not part of the build.
 - The models cannot credit the clock path that a lane's data and strobe
-  share, so they read these windows 0.192 to 0.218 ns lower, negative at the
-  slow corner, and the chip sets those arcs aside for the lane table. The
-  models hold for sign-off's input drivers (`sg13g2_buf_4`) and clock slews;
-  their check arcs are single values.
+  share, so they read these windows lower, negative at the slow corner, and
+  the chip sets those arcs aside for the lane table. The models hold for
+  sign-off's input drivers (`sg13g2_buf_4`) and clock slews; their check
+  arcs are single values.
 - The database checksums still differ between clones at different paths
   (stored RTL paths, run 14); the fix, which changes the databases, was not
-  taken into release 2.1.
+  taken.
 - `make model` runs with a time-out of 300 s per run, and two runs took up to
   295 s on a loaded machine.
 - The mutant that survives, which no test through the ports can tell from
-  the design: `line_store.v:401` (a 2-bit credit that four missed decrements
-  wrap back to its value; at line 365 in release 1.1, where
-  `register_port.v:134` and `read_control.v:138` also survived).
+  the design: `line_store.v:404` (a 2-bit credit that four missed decrements
+  wrap back to its value; at line 365 in release 1.1).
 - Not run: the kit's extra DRC rules (left out over 10,000 cells) and DRC
   density; the SRAMs are black boxes in DRC and LVS; the views have not been
   used at a chip top.
@@ -284,7 +275,7 @@ SG13G2 platform, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and, for
 | `make bench-patched` | the patched testbench's twelve runs outside sign-off (`scripts/bench_patched.sh`; `RUNS` picks some, `BENCH_RTL_PATCH` patches the RTL copy) |
 | `make bench-defects-fault` | each of the four mended RTL defects put back into a copy of `rtl/` (`tests/cases/rtl_defects`) must fail its run on its own test and nothing else |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow, each stage rerun when the content of its inputs changes |
-| `make eco` | up to four repair rounds on the routed database, each on the extraction of the round before, scaled as sign-off reads it, routing again only the nets that it changed; then the final report and GDS of the eco variant |
+| `make eco` | three repair rounds on the routed database, each on the extraction of the round before, scaled as sign-off reads it, then a last stage that buffers every macro output within 3% of its capacitance limit on sign-off's extraction, each routing again only the nets that it changed; then the final report and GDS of the eco variant |
 | `make signoff` | the layout from a clean checkout to the ECO's GDS, then `signoff run --record`, the clock and lane reports, the scan flush, the reset check and their fault cases |
 | `make views` | GDS, LEF, netlist, SPEF, late and early Liberty per corner and SDC per mode and corner of the final layout (`VIEW_RESULTS` names another) in `build/views/`, without running the flow |
 | `make views-check`, `views-check-fault`, `views-check-model-fault` | reads the views back against the sign-off run of the same layout; the fault cases move one LEF pin, and shorten one input's setup arcs by 50 ps |
