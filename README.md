@@ -10,7 +10,7 @@ on a fifth lane, and each lane captures its read data on a gated strobe. The
 block is one flat level, `kulan_ddrc`, with eight `RM_IHPSG13_2P_256x32_c2_bm_bist`
 SRAMs.
 
-![Placement of kulan_ddrc, run 25 (release 2.3): the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine and its taps, the clock gates as white dots, the five lane clock roots, and the spare clusters as crosses](runs/placement.png)
+![Placement of kulan_ddrc, run 26 (release 2.3): the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine and its taps, the clock gates as white dots, the five lane clock roots, and the spare clusters as crosses](runs/placement.png)
 
 **Release 2.3, signed off.** Release 2.3 is a new layout of the RTL with four
 defects of release 2.2 mended, each found with legal register values at the
@@ -26,9 +26,15 @@ check, but its clock report read a `clk_core` insertion of 2.710 ns at the
 slow corner, over the 2.7 ns target: one clock gate with a wide tree set the
 balance target for the whole tree. The balance step now moves such a gate
 onto its tap, and run 25 rebuilt the layout from the clock tree stage with
-that fix. Its sign-off gives **SIGNOFF PASS** in `func` and `shift` at every
-corner with nothing pending, at 48.59 mW, with +0.128 ns of setup and +0.064 ns of hold slack and a `clk_core` insertion of 2.518 ns at slow. The release note (`doc/release.rst`)
-and the run record (`runs/run24_rtl_defects.rst`) give the details.
+that fix. Its sign-off failed on one SRAM output at 64.33 fF against 64 fF,
+which the repair rounds' timer had not reported, so the ECO now ends with a
+stage that buffers every macro output within 3% of its limit on sign-off's
+extraction. Run 26 is run 25's layout with that stage, and its sign-off
+gives **SIGNOFF PASS** in `func` and `shift` at every corner with nothing
+pending, at 48.59 mW, with +0.128 ns of setup and +0.064 ns of hold slack
+and a `clk_core` insertion of 2.518 ns at slow. The release note
+(`doc/release.rst`) and the run record (`runs/run24_rtl_defects.rst`) give
+the details.
 
 Release 2.2 (run 23, commit `ed244b0`) made the register port change in
 metal on release 2.1's layout, from five spare cells. Its patches, scripts
@@ -175,8 +181,8 @@ Closed:
 - Release 1.2's timing models (run 13) and the repeat test of the build
   (run 14: two clones at different paths give the same netlist, placement
   and figures; their databases differ only in the stored paths of the RTL
-  files). DR-7: global route with no overflow (`runs/congestion.png`) and the
-  crossings per macro row (run 26).
+  files). DR-7: global route with no overflow (`runs/congestion.png`, run
+  25's global route) and the crossings per macro row (run 26).
 - Spare clusters placed by `flow/spare_cells.tcl` where the logic is (283
   in release 2.3), held by the floorplan check (kinds, ties, open outputs,
   fixed and kept, clear of the lane cones, distance), which fails on a
