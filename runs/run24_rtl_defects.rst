@@ -69,7 +69,9 @@ The routed nets had no violation. Sign-off gave SIGNOFF PASS with 29
 checks passed (frozen, rebuilt, levels and faults not applicable, record
 written). The clock report, the lane report at three corners, the scan
 flush of all 14 chains and the reset check passed, each failed on its fault
-case, and the whole target ended without error.
+case, and the whole target ended without error. Afterwards ``signoff run
+--release`` on the same build, in the project, passed 30 checks, lock and
+record among them.
 
 .. image:: placement.png
 

@@ -150,8 +150,12 @@ Closed:
   none pending, at 48.59 mW; `runs/signoff.csv` holds its record. The clock
   and lane reports, the scan flush of all 14 chains and the reset check pass
   on its database, and each fails on its fault case; the whole `make
-  signoff` target ended without error. Run 24's layout, before the balance
-  fix, had passed every sign-off check too but missed the clock target.
+  signoff` target ended without error. Afterwards `signoff run --release`
+  on the same build, in the project, passed 30 checks, lock and record among
+  them. Run 24's layout, before the balance fix, had passed every sign-off
+  check too but missed the clock target. CI (`.ci/run`, empty `HOME`)
+  passed 14 of 14 steps on a clean clone of commit `dd24687`; the later
+  commits change only documents and pictures.
 - The clock report times the clock targets on the extraction scaled as
   sign-off reads each corner (1.12 at slow, 0.88 at fast), as the lane
   report does, and still fails on its fault case; its figures are in the
