@@ -225,7 +225,13 @@ module rank_engine #(
 
     // Why each core's head request waits. A head is ready when its order tag
     // and line allow it, so only bank or rank timing can hold it back, and it
-    // stays ready until that core issues.
+    // stays ready until that core issues. The decision in phase 0 used ok
+    // bits registered from the rank counters before the tick that opened
+    // this phase 0, and rank_waiting is sampled in the same phase 0 from
+    // the counters after that tick, one lower unless already at 0 (a grant
+    // or refresh reloads them only in phase 1). A count above 1 here is
+    // therefore exactly the count above 2 that kept the read back at the
+    // decision, for tWTR and the refresh lockout alike, at every CL.
     wire [3:0] bank_waiting;
     wire [3:0] rank_waiting;
 
@@ -237,7 +243,7 @@ module rank_engine #(
 
             assign bank_waiting[core] = head_ready[core] && !bank_ok;
             assign rank_waiting[core] = head_ready[core] && !head_write[core] &&
-                                        ((turnaround_busy > 4'd2) || (refresh_lockout > 5'd2));
+                                        ((turnaround_busy > 4'd1) || (refresh_lockout > 5'd1));
         end
     endgenerate
 
