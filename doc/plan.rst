@@ -279,6 +279,11 @@ write hold, and no write of that rank is eligible until that read has
 issued, except a write to a bank that a core already holds. No new write
 takes a bank while the hold is set. These are the two rank rules that a
 write meets before a read, and bank timing is covered by the reservation.
+Like the reservation, the claim must see tWTR and the lockout as the
+decision saw them, before the next tCK boundary lowers both counters. At CL
+2 a write clears the lockout only one tCK ahead of a read, so a claim that
+read the lowered count would find the read ready at exactly the grant that
+passed it over.
 
 While a core owns a reservation or the write hold, its window offers only
 its head. Otherwise its younger reads could take the read slots that the head
@@ -287,7 +292,9 @@ also ends if its head stops being ready, so a core whose port has stopped
 never keeps a bank from the others. The bench's fairness run checks both
 bounds: the starved core of the example above must be served within 16
 bursts (it waited up to 115 before these rules), and a read behind two write
-streams within 12 bursts of its rank (it waited up to 30).
+streams within 12 bursts of its rank (it waited up to 30). The second bound is
+also checked right after a REFRESH, at CL 3 and at CL 2, with tREFI 24 and
+tRFC up to 15.
 
 The Murphi model of the issue pipeline checks these rules at its smaller
 size ("Models of ordering and issue"). With ``LOOKAHEAD`` 1, as built, every

@@ -38,19 +38,22 @@ bench-patched:
 # Each RTL defect put back into a copy of rtl/ must fail its run of the
 # patched bench on the test written for it (the first pattern), with no
 # other failure than those the pattern of its defect allows
-BENCH_DEFECTS = reset_ack extra_strobe_edge ecc_address_filler refresh_hold
+BENCH_DEFECTS = reset_ack extra_strobe_edge ecc_address_filler refresh_hold hold_sample_phase
 BENCH_DEFECT_RUN_reset_ack = +test=resets,+seed=6
 BENCH_DEFECT_RUN_extra_strobe_edge = +test=strobe_faults,+seed=11
 BENCH_DEFECT_RUN_ecc_address_filler = +test=ecc,+seed=7
 BENCH_DEFECT_RUN_refresh_hold = +test=fairness,+seed=12
+BENCH_DEFECT_RUN_hold_sample_phase = +test=fairness,+seed=12
 BENCH_DEFECT_TEST_reset_ack = BENCH FAIL reset race .*: reg_ack rose at .* in the core reset
 BENCH_DEFECT_TEST_extra_strobe_edge = BENCH FAIL read gate .*: [1-5] of the 5 reads after it wrong
 BENCH_DEFECT_TEST_ecc_address_filler = BENCH FAIL ecc capture .*realigned line
 BENCH_DEFECT_TEST_refresh_hold = BENCH FAIL fairness .*behind two write streams issued after [0-9]+ bursts of its rank, more than 12
+BENCH_DEFECT_TEST_hold_sample_phase = BENCH FAIL fairness .*: CL 2, tREFI 24, tRFC 1[0-4]: core 0 read of rank [0-3] bank 0 behind two write streams issued after [0-9]+ bursts of its rank, more than 12
 BENCH_DEFECT_ALSO_reset_ack = BENCH FAIL register port .*: reg_ack rose while rst_core_n was low
 BENCH_DEFECT_ALSO_extra_strobe_edge = none
 BENCH_DEFECT_ALSO_ecc_address_filler = BENCH FAIL ecc capture .*ECC_ADDRESS
 BENCH_DEFECT_ALSO_refresh_hold = none
+BENCH_DEFECT_ALSO_hold_sample_phase = none
 
 bench-defects-fault:
 	@for defect in $(BENCH_DEFECTS); do \
@@ -61,6 +64,7 @@ bench-defects-fault:
 	        extra_strobe_edge) run='$(BENCH_DEFECT_RUN_extra_strobe_edge)'; test='$(BENCH_DEFECT_TEST_extra_strobe_edge)'; also='$(BENCH_DEFECT_ALSO_extra_strobe_edge)' ;; \
 	        ecc_address_filler) run='$(BENCH_DEFECT_RUN_ecc_address_filler)'; test='$(BENCH_DEFECT_TEST_ecc_address_filler)'; also='$(BENCH_DEFECT_ALSO_ecc_address_filler)' ;; \
 	        refresh_hold) run='$(BENCH_DEFECT_RUN_refresh_hold)'; test='$(BENCH_DEFECT_TEST_refresh_hold)'; also='$(BENCH_DEFECT_ALSO_refresh_hold)' ;; \
+	        hold_sample_phase) run='$(BENCH_DEFECT_RUN_hold_sample_phase)'; test='$(BENCH_DEFECT_TEST_hold_sample_phase)'; also='$(BENCH_DEFECT_ALSO_hold_sample_phase)' ;; \
 	    esac; \
 	    BENCH_OUT=$$out BENCH_RTL_PATCH=tests/cases/rtl_defects/$$defect.patch RUNS="$$run" \
 	        scripts/bench_patched.sh > $$out/summary.log 2>&1; \
