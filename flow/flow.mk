@@ -100,7 +100,9 @@ $(ECO_RESULTS)/eco_3.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/ECO.sha
 	test -f $@
 
 # Last stage: macro outputs near their capacitance limit, on the extraction
-# that sign-off makes with the kit's rules
+# that sign-off makes with the kit's rules. With nothing to repair the stage
+# copies its input, which keeps the input's date, so the copy is touched or
+# make would run the stage again every time.
 ECO_EXTRACT_SIGNOFF = $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract_signoff.tcl
 ECO_MACRO_DRIVE = $(ECO_ORFS) NUM_CORES=8 RUN_SCRIPT=$(CURDIR)/flow/eco_macro_drive.tcl
 
@@ -109,6 +111,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_3.odb $(STAMPS)/ECO_LAST.sha
 	$(ECO_MACRO_DRIVE) ECO_INPUT=$(ECO_RESULTS)/eco_3.odb ECO_STEM=eco_3_signoff ECO_OUTPUT=$@ \
 	    RUN_LOG_NAME_STEM=6_0_eco_macro_drive run
 	test -f $@
+	touch $@
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
