@@ -427,9 +427,14 @@ their plusargs.
    * - R6-4
      - With tREFI 24 and tRFC 15, a read behind two write streams waited 118
        bursts of its rank. After each REFRESH a write clears the lockout
-       first, and only a read waiting for tWTR claimed the write hold.
+       first, and only a read waiting for tWTR claimed the write hold. At CL
+       2 with tRFC 10 to 14 the read still waited for most of the writes,
+       because the claim compared both counters after the tCK boundary had
+       lowered them, one tCK later than the decision.
      - high
-     - A read passed over while it waits for the refresh lockout claims the
-       write hold too.
-     - bench ``test=fairness`` (tREFI and tRFC 24/15, 24/9 and 30/15, at most
-       12 bursts of the rank)
+     - A read passed over while it waits for tWTR or the refresh lockout
+       claims the write hold, and the claim compares both counters as the
+       decision saw them.
+     - bench ``test=fairness`` (CL 3 with tREFI and tRFC 24/15, 24/9 and
+       30/15; CL 2 with tREFI 24, tRFC 10 to 14 and the other timings
+       random; at most 12 bursts of the rank)

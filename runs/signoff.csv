@@ -4,20 +4,20 @@ kulan_ddrc,bench_cycles,56963
 kulan_ddrc,bench_load_end_ns,403894
 kulan_ddrc,bench_load_start_ns,5301
 kulan_ddrc,bench_read_return_cycles,7
-kulan_ddrc,cell_area_um2,1.01155e+06
+kulan_ddrc,cell_area_um2,1.00484e+06
 kulan_ddrc,core_area_um2,2.94567e+06
 kulan_ddrc,die_area_um2,3.02204e+06
 kulan_ddrc,excepted_endpoints,1658
 kulan_ddrc,exceptions,14
-kulan_ddrc,hold_slack_ns,0.063891
+kulan_ddrc,hold_slack_ns,0.06634
 kulan_ddrc,max_delays_ns,7.2727
 kulan_ddrc,multicycles,4
 kulan_ddrc,period_ns,7.2727
-kulan_ddrc,power_mw,48.5864
-kulan_ddrc,setup_slack_ns,0.12775
-kulan_ddrc,synth_cells,38394
+kulan_ddrc,power_mw,47.5354
+kulan_ddrc,setup_slack_ns,0.127207
+kulan_ddrc,synth_cells,38293
 kulan_ddrc,timed_endpoints,39994
-kulan_ddrc,wire_length_um,3.31293e+06
+kulan_ddrc,wire_length_um,3.28314e+06
 kulan_ddrc_eco,bench_burst_interval_cycles,20
 kulan_ddrc_eco,bench_cycles,56963
 kulan_ddrc_eco,bench_load_end_ns,403894
