@@ -6,7 +6,8 @@ reading alone, and a second reading of the plan followed. The clock gating
 section was read in the same way before its RTL was written, with concrete
 cases worked through it (rows R4). Rows R5 come from the layout runs of
 release 2.0 (runs 16 to 18), and rows R6 from four defects of release 2.2
-that legal register values showed at the ports, mended in release 2.3. Each finding below
+that legal register values showed at the ports, mended in release 2.3 (R6-4
+again in release 2.4, for CL 2). Each finding below
 has a failing case worked through the plan, the fix that the specification
 now carries, and the test or run that covers it. Bench runs are named by
 their plusargs.

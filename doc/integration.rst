@@ -10,13 +10,13 @@ described in "Interface of kulan_ddrc".
 Every figure below names the run it comes from. The clock, port, power and
 drop tables are generated from the sign-off run and the views of one layout
 (``make integration-figures``), and the lane table from the lane report on its
-database (``make lane-table``). They hold run 26, the release 2.3 layout.
+database (``make lane-table``). They hold run 27, the release 2.4 layout.
 
-Release 2.3 is a new layout of the RTL with four defects mended, so every
-mask changes. A chip that took release 2.2 takes every view again. The
+Release 2.4 is a new layout of the RTL with the write hold mended, so every
+mask changes. A chip that took release 2.3 takes every view again. The
 outline is frozen, and the floorplan script places every pin at a fixed
-location, so the floorplan and the supply connections stay as they are. The
-LEF was not compared with release 2.2's.
+location, so the floorplan and the supply connections stay as they are.
+Release 2.4's LEF is the same file as release 2.3's, byte for byte.
 
 Clocks
 ------
@@ -67,7 +67,7 @@ that another path beats at the same register is not counted.
 
 .. include:: integration_ports.rst
 
-In run 26 every requestor path meets its budget at every corner. The cells
+In run 27 every requestor path meets its budget at every corner. The cells
 between a requestor pin and its first or last register are held in the north
 band, so no such path crosses a macro row. Each scan port has a quarter of its chain clock's
 period. The resets have no budget: both are asynchronous, and a path from
@@ -103,7 +103,7 @@ its capture registers.
 
 .. include:: lane_table.rst
 
-In run 26 every lane meets its window at every corner, with the least slack
+In run 27 every lane meets its window at every corner, with the least slack
 at the slow corner. Each lane's twelve launch registers, its DQS register
 among them, hang on one clock root of their own at the lane's centre, and
 every output leaves through one stage and the same port driver, with the
@@ -228,7 +228,7 @@ the pad stages of the ``clk_core`` spine.
 Spare cells
 -----------
 
-The layout carries 283 clusters of spare cells for metal-only fixes, as the
+The layout carries 280 clusters of spare cells for metal-only fixes, as the
 specification describes in section Spare cells. Each cluster holds one
 ``sg13g2_sdfrbpq_1``, ``mux2_1``, ``xor2_1``, ``buf_4``, ``a21oi_1`` and
 ``o21ai_1``, two each of ``nand2_1``, ``nor2_1`` and ``inv_1``, three
@@ -345,7 +345,7 @@ port budgets                       none: the 3.3 ns and 20 ns budgets only split
 Against sign-off the models are never more than 10 ps optimistic, and
 pessimistic wherever sign-off gives a credit that the chip cannot see. The
 table gives sign-off's slack less the model's at every port check, from the
-views check on run 26's views. A negative value is optimism.
+views check on run 27's views. A negative value is optimism.
 
 .. include:: integration_models.rst
 
@@ -358,12 +358,12 @@ sign-off credits (common path pessimism removal) and a model cannot:
   path the launching register partly shares. At the chip the capturing
   register shares nothing with the block below its pin, so the model's figure
   is the one that holds there.
-- DRAM commands read 28 to 55 ps below sign-off at the slow corner, the
+- DRAM commands read 28 to 42 ps below sign-off at the slow corner, the
   shared path of ``ck_out`` and the command registers.
-- The write lanes read 0.190 to 0.220 ns below sign-off at the slow corner,
+- The write lanes read 0.189 to 0.219 ns below sign-off at the slow corner,
   the shared path of a lane's data and its strobe (see below).
 
-No port check of run 26's models reads above sign-off.
+No port check of run 27's models reads above sign-off.
 
 Write lanes at the top
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -371,9 +371,9 @@ Write lanes at the top
 A lane's outputs and its strobe are launched from registers on one clock
 root inside the block. The models time each from ``clk_core`` separately and
 cannot credit the shared clock path, so at the slow corner they read the
-window slack 0.190 to 0.220 ns below sign-off's, and negative at the
-tightest pins (-0.071 ns of setup at ``dqs_oe[2]`` and -0.107 ns of hold at
-``dm_out[3]``, run 26). The chip therefore sets these arcs aside for the lane
+window slack 0.189 to 0.219 ns below sign-off's, and negative at the
+tightest pins (-0.076 ns of setup at ``dq_oe[2]`` and -0.102 ns of hold at
+``dm_out[4]``, run 27). The chip therefore sets these arcs aside for the lane
 windows. It puts no check between a lane's outputs (``dq_out``, ``dm_out``,
 ``dq_oe``, ``dqs_oe``) and that lane's ``dqs_out`` through the block, and
 checks two things instead:
@@ -384,9 +384,9 @@ checks two things instead:
   path may be slower than the strobe's by at most the lane's window setup
   slack, and faster by at most its window hold slack, at every corner
 
-At the slow corner that leaves 0.131 ns of setup (lane 2) and 0.095 ns of
-hold (lane 0) for the tightest lanes in run 26, and at least 0.158 ns and
-0.192 ns at the typical corner. The ``ck_out`` and ``dqs_out`` arcs stay in
+At the slow corner that leaves 0.127 ns of setup (lane 2) and 0.100 ns of
+hold (lane 1) for the tightest lanes in run 27, and at least 0.155 ns and
+0.195 ns at the typical corner. The ``ck_out`` and ``dqs_out`` arcs stay in
 use for the DRAM commands and for the chip's own clock tree balance.
 
 Read-back of the views
@@ -422,7 +422,7 @@ moved by 2 um, and ``make views-check-model-fault`` runs the timing part on
 models whose setup arcs at ``core0_wr_valid`` are 50 ps short. Each must fail,
 and the second only at that pin.
 
-On run 26's views the whole check passed. The layout part found equal
+On run 27's views the whole check passed. The layout part found equal
 outlines, all 949 signal pins at the same name, layer and position, and the
 41 VDD and 42 VSS straps equal to the GDS's TopMetal1 pins. The netlist with
 its SPEF matched sign-off's worst setup and hold slack in both modes at every

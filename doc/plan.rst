@@ -152,9 +152,9 @@ window bit also needs a multiplexer, and the candidate logic grows with the
 square of the window. At 1 the design has 41,323 standard cells and the eight
 SRAMs after synthesis, and 47,190 instances after placement (run 3). With the
 clock gates of section Clock gating, the enable logic in front of the groups
-that a gate loads exactly is gone, and synthesis gives 38,394 standard cells
-(653,208 um2, against 41,323 cells and 677,642 um2 in release 1.1). The table
-below is taken from the synthesized netlist of run 24, commit ``020b4aa``.
+that a gate loads exactly is gone, and synthesis gives 38,293 standard cells
+(653,001 um2, against 41,323 cells and 677,642 um2 in release 1.1). The table
+below is taken from the synthesized netlist of run 27, commit ``e8e642c``.
 Cells that synthesis left unnamed inside a flattened unit are counted with the
 unit whose cells they drive, or failing that the unit that drives them.
 
@@ -811,11 +811,11 @@ Each group loses pad stages while its latest part stays at the target, or
 gains stages of the tap buffer if it is early, and each gate that is still
 early gets ``sg13g2_buf_2`` stages in front of its clock pin, in two rounds.
 The insertion and skew targets (2.7 ns and 0.6 ns) count every flop and SRAM
-clock pin, behind the gates too. On the routed layout of run 26, with the
-extraction scaled as sign-off reads each corner, the insertion is 2.518 ns
-and the skew 0.402 ns at the slow corner (1.101 and 0.153 ns fast), and
-sign-off reads 48.59 mW on the workload run, of which 28.49 mW in the clock
-network and 14.25 mW in the flops.
+clock pin, behind the gates too. On the routed layout of run 27, with the
+extraction scaled as sign-off reads each corner, the insertion is 2.480 ns
+and the skew 0.375 ns at the slow corner (1.093 and 0.153 ns fast), and
+sign-off reads 47.54 mW on the workload run, of which 27.47 mW in the clock
+network and 14.24 mW in the flops.
 
 The kit's gate is on the platform's dont-use list, so the flow's repairs
 never size, clone or remove it; they only buffer around it, and the tree
@@ -920,26 +920,28 @@ holds logic gets one cluster at its middle. The other 20 um allow for the
 spread of a cluster, whose cells lie within 10 um of its point, and for cells
 in the mouths of the channels, up to 10 um outside a band. A region also gets
 at least one cluster for every 200 logic cells, so that the dense bands have
-more. On run 24's global placement that rule did not bind, and the grid gave:
+more. On run 27's global placement that rule did not bind, and the grid gave:
 
 ======================== =============== =========== ====== ========
 region                   size (um)       logic cells grid   clusters
 ======================== =============== =========== ====== ========
-south band               2100 x 62       1,917       22 x 1 19
-east column, RL row      535 x 157       477         7 x 2  6
-line band                2100 x 192      7,728       33 x 2 59
-east column, WL to Q2    535 x 324       3,827       7 x 4  25
-central band             2100 x 317      18,258      27 x 4 105
-east column, Q0 row      535 x 157       659         7 x 2  5
-north band               2100 x 194      10,951      34 x 2 64
-total                                    43,817             283
+south band               2100 x 62       1,820       22 x 1 19
+east column, RL row      535 x 157       490         7 x 2  6
+line band                2100 x 192      7,505       33 x 2 57
+east column, WL to Q2    535 x 324       3,675       7 x 4  25
+central band             2100 x 317      18,545      27 x 4 103
+east column, Q0 row      535 x 157       606         7 x 2  5
+north band               2100 x 194      11,102      34 x 2 65
+total                                    43,743             280
 ======================== =============== =========== ====== ========
 
-The 283 clusters hold 4,528 cells and 55,969 um2, which is 11.8% of the
-netlist's standard cells, 8.6% of their area and 1.9% of the core. The
-placed design of run 24 is at 55.6% utilization, 1.9 points of it spares. Its
-farthest logic cell outside the channels is 96.2 um from a tie-high and at
-most 92.3 um from a spare of every other kind.
+The 280 clusters hold 4,480 cells and 55,375 um2, which is 11.7% of the
+netlist's standard cells, 8.5% of their area and 1.9% of the core. The
+placed design of run 27 is at 55.5% utilization, 1.9 points of it spares. Its
+farthest logic cell outside the channels is 97.0 um from a tie-high and at
+most 93.1 um from a spare of every other kind. The count follows the global
+placement, so the floorplan check's spare plan is set to each release's
+count (283 in release 2.3, 285 in releases 2.1 and 2.2).
 
 Each cell of a cluster goes to the free site nearest its point, the flop
 first, within eight rows. A site is free when no fixed cell, blockage or lane
@@ -975,7 +977,7 @@ Checks
 ~~~~~~
 
 Sign-off needs no entry for the spares. The floorplan check holds the placed
-design to this section: 283 clusters with every kind at its count, every
+design to this section: 280 clusters with every kind at its count, every
 input on a tie of its own cluster with the flop's clock and scan enable low
 and its reset high, every output open, every spare fixed and kept from
 repair, none in a lane cone's box, and every logic cell outside the channels

@@ -1,3 +1,64 @@
+Release 2.4
+===========
+
+Release 2.4 of kulan_ddrc is a new layout of the RTL with one defect of
+release 2.3 mended. At CL 2, with a short refresh interval, a read behind two
+write streams to its rank still waited for most of the writes, against the
+bound of 12 bursts in "Interface of kulan_ddrc", section Throughput and
+latency. Run 27 built the layout from an empty build folder in one ``make
+eco`` and one ``make signoff``, and ``signoff`` gave SIGNOFF PASS in
+``func`` and ``shift`` at the slow, typical and fast corners with nothing on
+the pending list. The views, their check, the lane table and the integration
+figures come from run 27's layout.
+
+The mend
+--------
+
+A core whose head read is passed over while it waits for tWTR or the refresh
+lockout sets the rank's write hold. The claim read both counters one tCK
+after the decision had, so it missed the read in the single tCK by which a
+write clears the lockout ahead of it at CL 2. It now compares them as the
+decision saw them, for both rules at every CL. The fairness run checks the
+bound right after a REFRESH at CL 3 and at CL 2, and its CL 2 trials fail
+with the old comparison put back (``make bench-defects-fault``). Nothing
+changes at the ports apart from this case.
+
+The layout
+----------
+
+Every mask changes. The outline, the pins and the supply grid come from the
+same scripts as before, and the LEF is the same file as release 2.3's. The
+netlist places 280 spare clusters (283 in release 2.3), and no spare is in
+use.
+
+Against release 2.3 (run 26):
+
+=============================== ============ ============
+figure                          release 2.3  release 2.4
+=============================== ============ ============
+power, workload run (mW)        48.59        47.54
+setup slack, slow (ns)          +0.128       +0.127
+hold slack, every mode (ns)     +0.064       +0.066
+clk_core insertion, slow (ns)   2.518        2.480
+clk_core skew, slow (ns)        0.402        0.375
+strobe tree skew, slow (ns)     0.035        0.025
+window setup, slow (ns)         0.131        0.127
+window hold, slow (ns)          0.095        0.100
+capture setup, slow (ns)        1.501        1.469
+capture hold, slow (ns)         1.713        1.771
+port register skew, slow (ns)   0.205        0.202
+synthesized cells               38,394       38,293
+placed cells                    54,744       54,337
+=============================== ============ ============
+
+For the chip
+------------
+
+The chip takes the netlist, the SPEF of each corner, the GDS, the timing
+models and the constraints of release 2.4 again. The LEF, the outline and
+the pin locations are unchanged. Software written for release 2.3 needs no
+change.
+
 Release 2.3
 ===========
 

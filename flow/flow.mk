@@ -130,7 +130,7 @@ check-floorplan-bad: $(PLACED_ODB)
 check-floorplan-spare-bad: $(PLACED_ODB)
 	! CHECK_FAULT=tests/cases/floorplan_bad/spare_cluster_removed.tcl $(FLOOR_CHECK) \
 	    > $(FLOW_LOGS)/check_floorplan_spare_removed.log 2>&1
-	grep -q '^MISS: 282 spare clusters, not 283$$' $(FLOW_LOGS)/check_floorplan_spare_removed.log
+	grep -q '^MISS: 279 spare clusters, not 280$$' $(FLOW_LOGS)/check_floorplan_spare_removed.log
 	! CHECK_FAULT=tests/cases/floorplan_bad/spare_input_floating.tcl $(FLOOR_CHECK) \
 	    > $(FLOW_LOGS)/check_floorplan_spare_floating.log 2>&1
 	grep -q '^MISS: spare_123_nand2_0/A is not tied$$' $(FLOW_LOGS)/check_floorplan_spare_floating.log

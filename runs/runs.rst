@@ -241,3 +241,13 @@ is the core. Overflow and DRC are blank where the stage was not reached.
      - 0
      - 2.95
      - 54,744 placed
+   * - :doc:`run27_write_hold`
+     - the write hold claim samples the counters as the decision saw them, commit ``e8e642c``
+     - SIGNOFF PASS for release 2.4, one build from an empty folder
+     - +0.127
+     - 0
+     - 0.066
+     - 0
+     - 0
+     - 2.95
+     - 54,337 placed

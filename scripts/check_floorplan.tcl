@@ -444,10 +444,10 @@ foreach inst $cells {
 }
 puts "Scan: $flops flops, [dict size $on_chain] on chains"
 
-# Spare cells against the spare plan: 283 clusters of these cells, each
+# Spare cells against the spare plan: 280 clusters of these cells, each
 # input on a tie cell of its own cluster, each output open, and every logic
 # cell within 100 um of a spare of each kind (160 um in the channels)
-set spare_clusters 283
+set spare_clusters 280
 set spare_plan {
     flop sg13g2_sdfrbpq_1 1
     mux2 sg13g2_mux2_1 1

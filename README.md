@@ -10,31 +10,28 @@ on a fifth lane, and each lane captures its read data on a gated strobe. The
 block is one flat level, `kulan_ddrc`, with eight `RM_IHPSG13_2P_256x32_c2_bm_bist`
 SRAMs.
 
-![Placement of kulan_ddrc, run 26 (release 2.3): the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine and its taps, the clock gates as white dots, the five lane clock roots, and the spare clusters as crosses](runs/placement.png)
+![Placement of kulan_ddrc, run 27 (release 2.4): the eight SRAMs in four rows against the west edge, cells coloured by unit in the bands between them and in the east column, the clk_core spine and its taps, the clock gates as white dots, the five lane clock roots, and the spare clusters as crosses](runs/placement.png)
 
-**Release 2.3, signed off.** Release 2.3 is a new layout of the RTL with four
-defects of release 2.2 mended, each found with legal register values at the
-ports ("Design review", rows R6-1 to R6-4): `reg_ack` could rise during the
-core reset, an extra strobe edge in the first core cycle of a read gate
-shifted every following back-to-back read of its lane, a realigned line with
-clean data loaded `ECC_ADDRESS`, and with tREFI 24 and tRFC 15 a read behind
-two write streams waited for all of them. Release 2.2's register port change
-is now part of the RTL. Each mend has a test in the testbench patch
-(`testbench/testbench.patch`), which fails with that defect put back (`make
-bench-defects-fault`). Run 24 built the layout and passed every sign-off
-check, but its clock report read a `clk_core` insertion of 2.710 ns at the
-slow corner, over the 2.7 ns target: one clock gate with a wide tree set the
-balance target for the whole tree. The balance step now moves such a gate
-onto its tap, and run 25 rebuilt the layout from the clock tree stage with
-that fix. Its sign-off failed on one SRAM output at 64.33 fF against 64 fF,
-which the repair rounds' timer had not reported, so the ECO now ends with a
-stage that buffers every macro output within 3% of its limit on sign-off's
-extraction. Run 26 is run 25's layout with that stage, and its sign-off
-gives **SIGNOFF PASS** in `func` and `shift` at every corner with nothing
-pending, at 48.59 mW, with +0.128 ns of setup and +0.064 ns of hold slack
-and a `clk_core` insertion of 2.518 ns at slow. The release note
-(`doc/release.rst`) and the run record (`runs/run24_rtl_defects.rst`) give
-the details.
+**Release 2.4, signed off.** Release 2.4 is a new layout of the RTL with the
+write hold mended ("Design review", row R6-4). At CL 2 with a short refresh
+interval, a read behind two write streams to its rank still waited for most
+of the writes, because the write hold claim read tWTR and the refresh
+lockout one tCK after the decision had. The claim now compares both
+counters as the decision saw them, at every CL. The fairness run checks the
+bound of 12 bursts right after a REFRESH at CL 3 and CL 2, and its CL 2
+trials fail with the old comparison put back (`make bench-defects-fault`,
+five defects in all). Run 27 built the layout from an empty build folder
+in one `make eco` (commit `e8e642c`) and one `make signoff` (commit
+`1452305`), and its sign-off gives **SIGNOFF PASS** in `func` and `shift`
+at every corner with nothing pending, at 47.54 mW, with +0.127 ns of setup
+and +0.066 ns of hold slack and a `clk_core` insertion of 2.480 ns at slow.
+The release note (`doc/release.rst`) and the run record
+(`runs/run27_write_hold.rst`) give the details.
+
+Release 2.3 (run 26, commit `d4de184`) mended four defects of release 2.2
+(review rows R6-1 to R6-4), took release 2.2's register port change into the
+RTL, and added the clock balance step's late-gate move and the ECO's last
+stage (`runs/run24_rtl_defects.rst`).
 
 Release 2.2 (run 23, commit `ed244b0`) made the register port change in
 metal on release 2.1's layout, from five spare cells. Its patches, scripts
@@ -56,51 +53,52 @@ is rebuilt from commit `6dc53ef`, and its views from commit `6c2c81f`.
 
 ## Targets
 
-Every figure below comes from run 26 (`runs/run24_rtl_defects.rst`): the
-layout of runs 24 and 25 with the last ECO stage of commit `d4de184`, then
-one `make signoff` on that commit, which judged it with `signoff run` in
+Every figure below comes from run 27 (`runs/run27_write_hold.rst`): one
+`make eco` from an empty build folder on commit `e8e642c`, then one `make
+signoff` on commit `1452305`, which judged the layout with `signoff run` in
 `func` and `shift` at the slow, typical and fast corners and ran the
 project's reports on the final database. The views, their check, the lane
-table and the integration figures were made from the same layout
-afterwards. Figures of release 2.2 (run 23) and release 1.1 (run 12) are
+table, the floorplan check and the integration figures were made from the
+same build afterwards. The commits after `1452305` change no input of a
+layout stage. Figures of release 2.3 (run 26) and release 1.1 (run 12) are
 given where they changed.
 
-| target | limit | measured (run 26) | source |
+| target | limit | measured (run 27) | source |
 |---|---|---|---|
-| power, typical corner, workload run | at most 60 mW | 48.59 mW: clock network 28.49, flops 14.25, logic 1.96, SRAMs 3.90 (release 2.2: 47.91; release 1.1: 93.25) | signoff |
-| setup, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | met: +0.128 ns slow (release 2.2: +0.107), +0.158 ns typical, +0.165 ns fast | signoff |
-| hold, every corner and mode, ports included | met | `func` +0.078 ns fast, +0.095 ns slow; `shift` +0.064 ns fast (release 2.2: +0.061) | signoff |
-| write lanes against the 0.4 ns window at the pins | met | setup +0.131, hold +0.095 ns slow (release 2.2: +0.141, +0.098); +0.158, +0.192 typical; +0.165, +0.243 fast | signoff, lane report |
-| write lane spread, every corner | at most 0.8 ns | 0.170 to 0.190 ns slow (release 2.2: 0.172 to 0.186), 0.107 to 0.118 ns typical, 0.073 to 0.080 ns fast | lane report |
-| read capture (DQ valid 2.2 ns each side) | met at every corner | setup slack at least 1.501 ns slow (release 2.2: 1.469), hold at least 1.713 ns (1.696) | lane report |
+| power, typical corner, workload run | at most 60 mW | 47.54 mW: clock network 27.47, flops 14.24, logic 1.92, SRAMs 3.90 (release 2.3: 48.59; release 1.1: 93.25) | signoff |
+| setup, slow corner, 5% OCV, 220 ps uncertainty | 137.5 MHz | met: +0.127 ns slow (release 2.3: +0.128), +0.155 ns typical, +0.162 ns fast | signoff |
+| hold, every corner and mode, ports included | met | `func` +0.096 ns fast, +0.100 ns slow; `shift` +0.066 ns fast (release 2.3: +0.064) | signoff |
+| write lanes against the 0.4 ns window at the pins | met | setup +0.127, hold +0.100 ns slow (release 2.3: +0.131, +0.095); +0.155, +0.195 typical; +0.162, +0.245 fast | signoff, lane report |
+| write lane spread, every corner | at most 0.8 ns | 0.176 to 0.183 ns slow (release 2.3: 0.170 to 0.190), 0.110 to 0.114 ns typical, 0.075 to 0.078 ns fast | lane report |
+| read capture (DQ valid 2.2 ns each side) | met at every corner | setup slack at least 1.469 ns slow (release 2.3: 1.501), hold at least 1.771 ns (1.713) | lane report |
 | burst interval, all ranks loaded, each mix | at most 20 core cycles | 20 (reads, writes, mixed) | bench |
 | read return, port ready | at most 11 core cycles | 7 (bypass), 10 through the read-line SRAM | bench |
-| clk_core insertion delay, every flop and SRAM pin, behind the gates too | at most 2.7 ns | 2.518 ns slow, 1.101 ns fast, on the extraction scaled as sign-off reads each corner (run 24, before the balance fix: 2.710 ns slow) | clock report |
-| clk_core skew, the same sinks | at most 0.6 ns | 0.402 ns slow, 0.153 ns fast | clock report |
-| port registers against the mean clock arrival | 300 ps | 0.205 ns slow (clk_core; release 2.2: 0.187) | signoff clocks |
-| dqs_in tree skew | at most 0.5 ns | at most 0.035 ns slow, 0.027 ns fast (release 2.2 on nominal parasitics: 0.029, 0.023) | clock report |
+| clk_core insertion delay, every flop and SRAM pin, behind the gates too | at most 2.7 ns | 2.480 ns slow, 1.093 ns fast, on the extraction scaled as sign-off reads each corner (release 2.3: 2.518, 1.101) | clock report |
+| clk_core skew, the same sinks | at most 0.6 ns | 0.375 ns slow, 0.153 ns fast (release 2.3: 0.402, 0.153) | clock report |
+| port registers against the mean clock arrival | 300 ps | 0.202 ns slow (clk_core; release 2.3: 0.205) | signoff clocks |
+| dqs_in tree skew | at most 0.5 ns | at most 0.025 ns slow, 0.016 ns fast (release 2.3: 0.035, 0.027) | clock report |
 | command, address, CS, CKE | valid 10 ns each side of ck_out | met at every corner | signoff |
 | requestor ports | 3.3 ns in and out | met | signoff |
 | register port | 20 ns in and out | met | signoff |
 | outline | die at most 3,022,100 um2 | 2120.64 x 1425.06 um (3,022,039 um2), frozen | signoff goals |
-| utilization | 53% at the start | 55.6% placed with the spares, 60.5% routed | floorplan check, signoff |
+| utilization | 53% at the start | 55.5% placed with the spares, 60.3% routed | floorplan check, signoff |
 | static IR drop | 3% per rail | 0.087% (1.05 mV), supplies on the TopMetal1 pins | signoff |
-| slew, capacitance, fanout | Liberty limits | met: worst slew 0.526 ns at an SRAM `A_DIN` (limit 0.595), capacitance 50.96 fF at an SRAM `B_DOUT` (limit 64), fanout 8 (limit 8) | signoff |
-| clock slew | 150 ps | 76.2 ps | signoff |
+| slew, capacitance, fanout | Liberty limits | met: worst slew 0.486 ns at an SRAM `A_ADDR` (limit 0.595), capacitance 58.18 fF at an SRAM `B_DOUT` (limit 64), fanout 8 (limit 8) | signoff |
+| clock slew | 150 ps | 99.4 ps (release 2.3: 76.2) | signoff |
 | DRC, LVS, antennas, routing | clean | clean (the kit's extra rules and density not run) | signoff |
-| size | about 31,000 cells (estimate corrected in the specification) | 38,394 synthesized, 54,744 placed with 4,528 spare cells | signoff |
-| coverage | 90% of lines and branches | 100% of lines, 98.5% of branches | signoff |
+| size | about 31,000 cells (estimate corrected in the specification) | 38,293 synthesized, 54,337 placed with 4,480 spare cells | signoff |
+| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | signoff |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | signoff |
 | timing models against sign-off, every port check with an arc, three corners | at most 10 ps optimistic | none above sign-off over 5,382 port checks (release 1.1's models: 0.206 ns, run 13) | views check |
 
-Lane windows and capture at each corner, from the lane report on run 26's
+Lane windows and capture at each corner, from the lane report on run 27's
 final database (the full table is in the integration notes):
 
 | corner | launch spread (ns) | window setup slack (ns) | window hold slack (ns) | capture setup slack (ns) | capture hold slack (ns) |
 |---|---|---|---|---|---|
-| slow | 0.170 to 0.190 | 0.131 | 0.095 | 1.501 | 1.713 |
-| typical | 0.107 to 0.118 | 0.158 | 0.192 | 1.722 | 1.868 |
-| fast | 0.073 to 0.080 | 0.165 | 0.243 | 1.839 | 1.961 |
+| slow | 0.176 to 0.183 | 0.127 | 0.100 | 1.469 | 1.771 |
+| typical | 0.110 to 0.114 | 0.155 | 0.195 | 1.704 | 1.903 |
+| fast | 0.075 to 0.078 | 0.162 | 0.245 | 1.830 | 1.981 |
 
 Each figure is the worst over the five lanes; the launch spread has the
 designed quarter-cycle offset of DQS removed.
@@ -117,15 +115,16 @@ Closed:
   release 1.1 put 87 of its 93 mW in the clock network and the flops, and
   in release 2.3 the register port change of release 2.2 and the mends of
   four defects that legal register values showed at the ports (rows R6 of
-  the review table, commit `020b4aa`).
+  the review table, commit `020b4aa`), and in release 2.4 the write hold
+  claim's comparison (R6-4, commit `e8e642c`).
 - Self-checking testbench of twelve runs with a DRAM model, a reference model
   of per-core ordering and phase assertions, locked since release 1.2, with
   the tests added since then in `testbench/testbench.patch`, which `make`
   applies to a copy: the `ECC_ADDRESS` and STATUS[3] checks of release 2.2,
   and one test of each mended defect, which fails with its defect put back
-  (`make bench-defects-fault`, in CI). All runs pass, also on the routed
-  netlist (`signoff` gatesim). Coverage 100% of lines and 98.5% of branches;
-  mutants 30 of 30 and 19 of 20 in control (run 26, and CI).
+  (`make bench-defects-fault`, five defects, in CI). All runs pass, also on
+  the routed netlist (`signoff` gatesim). Coverage 100% of lines and 98.8%
+  of branches; mutants 30 of 30 and 19 of 20 in control (run 27).
 - Murphi models (`make model`, outside CI): every run that the RTL's window
   of one needs passes, each weakened rule breaks its property, and the window
   of two with port stalls fails as required (R3-6).
@@ -145,17 +144,15 @@ Closed:
   output within 3% of its capacitance limit on sign-off's own extraction,
   each routing again only the nets that it changed. Each stage is saved and
   rerun only when the content of its inputs changes.
-- Run 26 (release 2.3), the layout of runs 24 and 25 with the ECO's last
-  stage, and one `make signoff` on commit `d4de184`: **SIGNOFF PASS** and
-  none pending, at 48.59 mW; `runs/signoff.csv` holds its record. The clock
-  and lane reports, the scan flush of all 14 chains and the reset check pass
-  on its database, and each fails on its fault case; the whole `make
-  signoff` target ended without error. Afterwards `signoff run --release`
-  on the same build, in the project, passed 30 checks, lock and record among
-  them. Run 24's layout, before the balance fix, had passed every sign-off
-  check too but missed the clock target. CI (`.ci/run`, empty `HOME`)
-  passed 14 of 14 steps on a clean clone of commit `dd24687`; the later
-  commits change only documents and pictures.
+- Run 27 (release 2.4), one `make eco` from an empty build folder on
+  commit `e8e642c` and one `make signoff` on commit `1452305`: **SIGNOFF
+  PASS** and none pending, at 47.54 mW; `runs/signoff.csv` holds its
+  record. The clock and lane reports, the scan flush of all 14 chains and
+  the reset check pass on its database, and each fails on its fault case;
+  the whole `make signoff` target ended without error. Afterwards `signoff
+  run --release` on the same build, in the project, passed 30 checks, lock
+  and record among them. The layout is one build in one piece, so release
+  2.3's open item of a layout assembled from three runs is closed.
 - The clock report times the clock targets on the extraction scaled as
   sign-off reads each corner (1.12 at slow, 0.88 at fast), as the lane
   report does, and still fails on its fault case; its figures are in the
@@ -172,23 +169,25 @@ Closed:
   corners.
 - The gating was judged at the clock tree stage before routing (run 15),
   and the balance step's late-gate move at the clock tree stage of run 24's
-  placement (target 2.600 to 2.404 ns) before run 25 was started.
-- Hand-off views of run 26 (`make views`), read back by `make views-check`,
+  placement (target 2.600 to 2.404 ns) before run 25 was started. Run 27
+  was built without a trial, since its RTL change is four comparators.
+- Hand-off views of run 27 (`make views`), read back by `make views-check`,
   which passes: the layout part, the netlist with its SPEF and the flat
   constraints of each corner equal to sign-off's worst slack in both modes,
   and no port check of the late and early models above sign-off's figure;
   both fault cases fail as they must. The integration notes say what the chip adds to the
   models, how it takes the write lanes from the lane table, and that it
-  takes every view of release 2.3 again. Lane table, spare list and the
-  integration notes' clock, clock target, port, model and power tables are
-  generated from run 26 and its views.
+  takes every view of release 2.4 again; the LEF is the same file as
+  release 2.3's. Lane table, spare list, unit table and the integration
+  notes' clock, clock target, port, model and power tables are generated
+  from run 27 and its views.
 - Release 1.2's timing models (run 13) and the repeat test of the build
   (run 14: two clones at different paths give the same netlist, placement
   and figures; their databases differ only in the stored paths of the RTL
   files). DR-7: global route with no overflow (`runs/congestion.png`, run
-  25's global route) and the crossings per macro row (run 26).
-- Spare clusters placed by `flow/spare_cells.tcl` where the logic is (283
-  in release 2.3), held by the floorplan check (kinds, ties, open outputs,
+  27's global route) and the crossings per macro row (run 27).
+- Spare clusters placed by `flow/spare_cells.tcl` where the logic is (280
+  in release 2.4), held by the floorplan check (kinds, ties, open outputs,
   fixed and kept, clear of the lane cones, distance), which fails on a
   removed cluster and on a floating input. The scan flush counts the spare
   flops apart, and the integration notes list every cluster.
@@ -199,13 +198,13 @@ Closed:
   back).
 
 Open (nothing is on the pending list):
-- The strobe trees are no longer at least as good as release 1.1's, a
-  target of release 2.0: the worst skew is 0.035 ns at slow and 0.027 ns at
-  fast (lane 2 and lane 3), against release 1.1's 0.030 and 0.022 ns. Those
-  figures of release 1.1 were read on nominal parasitics, and the trees were
-  not compared on the same extraction. The ECO's strobe step weighs the
-  slow corner only.
-- The write lanes meet their window with 0.095 ns (hold) and 0.131 ns
+- The strobe trees against release 1.1's, a target of release 2.0: the
+  worst skew is 0.025 ns at slow and 0.016 ns at fast, below release 1.1's
+  0.030 and 0.022 ns (release 2.3: 0.035 and 0.027). Those figures of
+  release 1.1 were read on nominal parasitics, and the trees were not
+  compared on the same extraction. The ECO's strobe step weighs the slow
+  corner only.
+- The write lanes meet their window with 0.100 ns (hold) and 0.127 ns
   (setup) at the slow corner, the least margin in the block; the chip's
   routing from these pins to the pads must stay matched within each lane.
 - The read capture groups of lanes 0 and 1 lie 0.4 to 0.6 mm from their
@@ -214,25 +213,21 @@ Open (nothing is on the pending list):
 - Two review cases of the gating have no run: the edge of `scan_enable`
   against the gates' latches is left to a tester rule (R4-2), and the reset
   check does not see the latches' state (R4-1). No capture cycle is checked.
-- The power rose from 47.91 mW (release 2.2) to 48.59 mW, 0.70 mW of it in
-  the clock network; the cause was not traced.
-- Run 26's layout was not made by one `make` from an empty build folder:
-  run 24 built it to the ECO on commit `020b4aa`, run 25 from the clock tree
-  stage on commit `c48c33b`, and run 26 added the ECO's last stage on run
-  25's third round, copied to the name that the committed rule gives it. A
-  clean build of commit `d4de184` runs the same stages in one piece; it was
-  not run.
+- The power went from 47.91 mW (release 2.2) to 48.59 mW (release 2.3) and
+  47.54 mW (release 2.4), the clock network by +0.70 and -1.02 mW. The
+  clock slew rose from 76.2 ps to 99.4 ps (limit 150 ps). Neither move was
+  traced to a cause.
 - The ECO's last stage buffers macro outputs only; the repair rounds' timer
   still compares one of a pin's rise and fall loads, so another cell's pin
   within a fraction of a femtofarad of its limit would pass them and fail
-  sign-off. Sign-off found none in run 26.
+  sign-off. Sign-off found none in run 27.
 - The spares' distance rule is checked on the placed design only, with
-  3.8 um to spare for the tie-high cells (96.2 um against 100 um); logic in
+  3.0 um to spare for the tie-high cells (97.0 um against 100 um); logic in
   the macro channels is up to 160 um from a spare.
 - The lockstep comparison with release 1.1's ungated RTL (`make lockstep`,
-  R4-10) was run on release 2.1's RTL. Releases 2.2 and 2.3 change what the
-  register port and the read path return in the cases that they mend, so it
-  was not run again.
+  R4-10) was run on release 2.1's RTL. Releases 2.2 to 2.4 change what the
+  register port, the read path and the issue order give in the cases that
+  they mend, so it was not run again.
 - The register port ECO of release 2.2 (`eco/`, `flow/register_eco_*.tcl`,
   `scripts/eco_*`, `signoff/kulan_ddrc_eco.toml`) runs at commit `ed244b0`
   only; its make targets are not part of the build.
@@ -244,6 +239,19 @@ Open (nothing is on the pending list):
 - The database checksums still differ between clones at different paths
   (stored RTL paths, run 14); the fix, which changes the databases, was not
   taken.
+- The Murphi model of the issue pipeline leaves refresh out, so it does not
+  cover the write hold claim on the refresh lockout (R6-4); the bench's
+  fairness run is the only check of it.
+- The CL 2 trials of the fairness run catch a claim that misses the lockout
+  statistically: with the release 2.3 comparison put back, 7 to 10 of the 10
+  trials failed in each of seeds 1 to 40, since a trial in which the grant
+  after each REFRESH falls to the other write stream passes. The run ends at
+  about 949 us of its 1,091 us watchdog.
+- Verilator evaluated a `$urandom` expression written straight to a field
+  of the wide packed timing structure once for each 32-bit word of the
+  field, which gave tRC 0 once. The new CL 2 trials draw through a function.
+  A search of `tb/` and the testbench patch for other one-line writes of
+  `$urandom` to a structure field found five, none of which crosses a word.
 - `make model` runs with a time-out of 300 s per run, and two runs took up to
   295 s on a loaded machine.
 - The mutant that survives, which no test through the ports can tell from
@@ -283,7 +291,7 @@ SG13G2 platform, Yosys, OpenROAD, KLayout, Verilator, Icarus Verilog and, for
 | `make bench` | lock, design and bench checks of `signoff` |
 | `make bench-source` | `build/bench_source`: `rtl/` and `tb/` with `testbench/testbench.patch`, which the sign-off configuration reads |
 | `make bench-patched` | the patched testbench's twelve runs outside sign-off (`scripts/bench_patched.sh`; `RUNS` picks some, `BENCH_RTL_PATCH` patches the RTL copy) |
-| `make bench-defects-fault` | each of the four mended RTL defects put back into a copy of `rtl/` (`tests/cases/rtl_defects`) must fail its run on its own test and nothing else |
+| `make bench-defects-fault` | each of the five mended RTL defects put back into a copy of `rtl/` (`tests/cases/rtl_defects`) must fail its run on its own test and nothing else |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow, each stage rerun when the content of its inputs changes |
 | `make eco` | three repair rounds on the routed database, each on the extraction of the round before, scaled as sign-off reads it, then a last stage that buffers every macro output within 3% of its capacitance limit on sign-off's extraction, each routing again only the nets that it changed; then the final report and GDS of the eco variant |
 | `make signoff` | the layout from a clean checkout to the ECO's GDS, then `signoff run --record`, the clock and lane reports, the scan flush, the reset check and their fault cases |
