@@ -66,7 +66,8 @@ and each failed on its fault case. Afterwards ``signoff run --release`` on
 the same build, in the project, passed 30 checks, lock and record among them.
 The views passed their check, with none of
 the 5,382 port checks of the models above sign-off. The floorplan check
-passed once its spare plan was set to 280 clusters.
+passed once its spare plan was set to 280 clusters. CI (``.ci/run`` with an
+empty ``HOME``) passed 14 of 14 steps on a clean clone of commit ``87c0096``.
 
 .. image:: placement.png
 

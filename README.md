@@ -152,7 +152,9 @@ Closed:
   the whole `make signoff` target ended without error. Afterwards `signoff
   run --release` on the same build, in the project, passed 30 checks, lock
   and record among them. The layout is one build in one piece, so release
-  2.3's open item of a layout assembled from three runs is closed.
+  2.3's open item of a layout assembled from three runs is closed. CI
+  (`.ci/run`, empty `HOME`) passed 14 of 14 steps on a clean clone of commit
+  `87c0096`; the later commits change only documents.
 - The clock report times the clock targets on the extraction scaled as
   sign-off reads each corner (1.12 at slow, 0.88 at fast), as the lane
   report does, and still fails on its fault case; its figures are in the
